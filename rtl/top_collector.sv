@@ -74,6 +74,8 @@ module top_collector
     logic                                 pack_full_next;
     logic                                 hold_valid_next;
     logic                                 hold_clock;
+    logic [TILES_PER_GROUP-1:0]           ready_next;
+    logic [TILES_PER_GROUP-1:0]           beat_select;     // copy of ready_q for the beat mux
 
     // TILE CHOICE
     always_comb begin
@@ -91,9 +93,29 @@ module top_collector
     assign select = ~active_q & (|eligible);
 
     // BEAT ACCEPT
+    // The beat is picked by a copy of ready_q per tile rather than by tile_q.
+    // The four tiles of a group span about 600 um, and one select register in
+    // the spine had to reach all 256 mux gates beside them before the data
+    // could start back. Each copy is placed beside its own tile's gates. A
+    // beat is only taken while ready_q is one-hot on tile_q, so both selects
+    // agree whenever pack_q loads.
     assign accept    = |(ready_q & res_valid[BASE +: TILES_PER_GROUP]);
-    assign beat_data = res_data[BASE + int'(tile_q)];
     assign last_beat = (beat_q == 5'(LAST_BEAT));
+
+    always_comb begin
+      beat_data = '0;
+      for (int t = 0; t < TILES_PER_GROUP; t++) begin
+        beat_data = beat_data | (beat_select[t] ? res_data[BASE + t] : '0);
+      end
+    end
+
+    for (genvar t = 0; t < TILES_PER_GROUP; t++) begin : g_select
+      top_replica #(.WIDTH(1)) u_copy_select (
+        .clk_core (clk_core),
+        .d        (ready_next[t]),
+        .q        (beat_select[t])
+      );
+    end
 
     always_ff @(posedge clk_core) begin
       if (accept) begin
@@ -136,13 +158,16 @@ module top_collector
         if (accept) begin
           pack_last_q <= last_beat;
         end
-        // A beat may enter slot 0 on the edge that moves a full pack. The
-        // decision leaves out_ready aside to keep the port path short.
-        if (active_next && (!pack_full_next || (!hold_valid_q && !move))) begin
-          ready_q <= TILES_PER_GROUP'(1) << tile_next;
-        end else begin
-          ready_q <= '0;
-        end
+        ready_q      <= ready_next;
+      end
+    end
+
+    // A beat may enter slot 0 on the edge that moves a full pack. The
+    // decision leaves out_ready aside to keep the port path short.
+    always_comb begin
+      ready_next = '0;
+      if (rst_n && active_next && (!pack_full_next || (!hold_valid_q && !move))) begin
+        ready_next = TILES_PER_GROUP'(1) << tile_next;
       end
     end
 
@@ -158,6 +183,12 @@ module top_collector
       hold_data_q <= pack_last_q ? {{(256-RES_W){1'b0}}, pack_q[0]} : pack_q;
       hold_head_q <= pack_head_q;
       hold_last_q <= pack_last_q;
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (rst_n) begin
+        assert (beat_select == ready_q);
+      end
     end
 
     assign res_ready[BASE +: TILES_PER_GROUP] = ready_q;

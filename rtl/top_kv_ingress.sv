@@ -120,9 +120,13 @@ module top_kv_ingress
   end
 
   // WRITE DATA
+  // The register loads on every cycle in which the stream is ready, whether
+  // or not a beat comes, because kv_valid has only the port budget left and
+  // cannot reach a clock gate's enable in time. A write reads it only on the
+  // cycle after an accepted beat.
   clock_gate u_data_gate (
     .clk         (clk_core),
-    .enable      (accept),
+    .enable      (ready_q),
     .test_enable (scan_en),
     .gated_clk   (data_clock)
   );
