@@ -183,8 +183,10 @@ for {set column 0} {$column < 8} {incr column} {
     $tile_input connect [stitch $block $source $before]
 
     # The second half starts on the net that the tile's last chain drove to
-    # the port.
+    # the port. That net is renamed, because it keeps the port's name and
+    # written Verilog would join the two again.
     lassign [disconnect_port $block "scan_out\[$head\]"] port tile_output
+    $tile_output rename "tile_scan_out_$head"
     set after [toward_port $block [lrange $order $middle end] "scan_out\[$head\]" last]
     $port connect [stitch $block $tile_output $after]
     utl::info FLW 974 "Scan chain $head holds $middle and [expr {[llength $order] - $middle}] top flops around tile [[dict get $tiles $head] getName]."
