@@ -75,7 +75,8 @@ module top_collector
     logic                                 hold_valid_next;
     logic                                 hold_clock;
     logic [TILES_PER_GROUP-1:0]           ready_next;
-    logic [TILES_PER_GROUP-1:0]           beat_select;     // copy of ready_q for the beat mux
+    logic [TILES_PER_GROUP-1:0]           select_next;
+    logic [TILES_PER_GROUP-1:0]           beat_select;     // tile_q decoded, one copy per tile
 
     // TILE CHOICE
     always_comb begin
@@ -93,12 +94,12 @@ module top_collector
     assign select = ~active_q & (|eligible);
 
     // BEAT ACCEPT
-    // The beat is picked by a copy of ready_q per tile rather than by tile_q.
-    // The four tiles of a group span about 600 um, and one select register in
-    // the spine had to reach all 256 mux gates beside them before the data
-    // could start back. Each copy is placed beside its own tile's gates. A
-    // beat is only taken while ready_q is one-hot on tile_q, so both selects
-    // agree whenever pack_q loads.
+    // The beat is picked by a decoded copy of tile_q per tile. The four tiles
+    // of a group span about 600 um, and one select register in the spine had
+    // to reach all 256 mux gates beside them before the data could start
+    // back. Each copy is placed beside its own tile's gates, and its input
+    // comes from registers of the lane alone, so it has the whole cycle to
+    // get there.
     assign accept    = |(ready_q & res_valid[BASE +: TILES_PER_GROUP]);
     assign last_beat = (beat_q == 5'(LAST_BEAT));
 
@@ -109,10 +110,12 @@ module top_collector
       end
     end
 
+    assign select_next = rst_n ? TILES_PER_GROUP'(1) << tile_next : TILES_PER_GROUP'(1);
+
     for (genvar t = 0; t < TILES_PER_GROUP; t++) begin : g_select
       top_replica #(.WIDTH(1)) u_copy_select (
         .clk_core (clk_core),
-        .d        (ready_next[t]),
+        .d        (select_next[t]),
         .q        (beat_select[t])
       );
     end
@@ -187,7 +190,7 @@ module top_collector
 
     always_ff @(posedge clk_core) begin
       if (rst_n) begin
-        assert (beat_select == ready_q);
+        assert (beat_select == TILES_PER_GROUP'(1) << tile_q);
       end
     end
 
