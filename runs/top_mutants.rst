@@ -48,6 +48,108 @@ Known survivors, each argued and not answered by a test:
   specification leaves free.
 * 26, a clock gate's test enable stuck at 0: visible only in shift mode,
   which sign-off holds off.
-* Control survivors 92 (a queue's remaining count), 94 (a value-delay valid
-  reset in tile 13), 100 and 109 (arbiter pointers), 105 (a tile's next-row
-  reset value) have no test yet. The control bar passes with them.
+* The five control survivors are discussed below.
+
+Control survivors
+-----------------
+
+After the changes to the collector's beat select and the K/V write-data
+gate, the same run draws the same mutants and leaves the same survivors::
+
+  PASS  mutants      2 of 2 items passed, 437 s
+        note: survivors were not tried for differences that no output uses: the design is too large
+        note: survivor 92 (control): rtl/top_request_queue.sv:125: 'remaining == '0' stuck at 0, ...
+        note: survivor 94 (control): rtl/tile_value_delay.sv:61: g_tile[13].u_tile.u_reset_datapath.q stuck at 1 in 'valid <= 1'b0;', ...
+        note: survivor 100 (control): rtl/top_arbiter.sv:679: u_row_path.u_arbiter.bus_valid[1] stuck at 1 as the condition of 'group_pointer[g] <= pick_index(bus_pick[g]);', ...
+        note: survivor 105 (control): rtl/tile_request.sv:53: bit 4 of a constant inverted in 'if (!reset_n) begin', ...
+        note: survivor 109 (control): rtl/top_arbiter.sv:686: '!bank_window_ok[b]' inverted in '!bank_window_ok[b] && bank_busy[b]', ...
+
+We reran every bench run under each survivor and compared the printed
+figures with those of the unmutated RTL. Mutants 92, 94 and 105 change no
+figure in any run. Mutants 100 and 109 change only the out-of-phase and
+interleaved figures, and every run still passes:
+
+==============================  ========  ==========  ==========
+figure                          RTL       mutant 100  mutant 109
+==============================  ========  ==========  ==========
+``out_of_phase_cycles``         2,241     2,241       3,177
+``out_of_phase_total_cycles``   3,015     3,015       3,951
+``interleaved_cycles``          4,392     4,371       4,351
+==============================  ========  ==========  ==========
+
+Three of the survivors are equivalent under every stimulus that the
+specification allows:
+
+* 92 lets the request queue of tile 7 count its remaining pushes below zero
+  instead of holding at zero. The count is loaded with N by the start beat at
+  the insertion stage, several edges before the tile can register its first
+  request (Specification, Request generator and Request and row pipeline).
+  The tile then makes exactly N requests, taking N from the same start beat,
+  and the top sends a start beat only to a loaded head, whose previous scan
+  has ended. So no push ever meets a count of zero. A core reset clears the
+  row path one edge before the tiles, so a request that a tile registers on
+  its last working edge reaches a queue still held in reset, because the
+  reset lasts at least 36 edges. The difference needs a tile that pushes
+  more than N times, so a proof that leaves the tile's pins free cannot
+  close it.
+* 94 removes the reset of the second valid flag in the value delay line of
+  tile 13. That flag is read only as the next flag's input and as the load
+  enable of the next stage's codes. While reset holds, the first flag is
+  cleared, so the mutant flag agrees with the real one from the second reset
+  edge on, and at most one extra load moves codes into stages that no valid
+  flag marks. Each row's codes still reach the last stage on the edge that
+  its own flags give, and the accumulators use the delayed codes only when
+  the weight pipeline, which is reset normally, marks an update.
+* 105 resets the next-row counter of tile 11 to 16 instead of 0. The counter
+  is read only while the tile scans, and the only way into the scan state is
+  a start beat, which loads the counter (1, or 0 for N = 0) on the same edge.
+  This holds for any sequence at the tile's pins.
+
+Mutants 100 and 109 are not equivalent, but we found no port-level check
+derived from the specification that catches them:
+
+* 100 sets the round-robin pointer of group 1 to tile 0 whenever the group's
+  bus carries nothing. The pointer is consulted only when the bus carried
+  nothing in the cycle before, so the mutant acts only after two idle cycles
+  in a row, and only when two eligible tiles of the group lie more than 64
+  rows apart. A trace of the arbiter over the midscan run shows two such
+  cycles, both in its interleaved part.
+* 109 moves the round-robin pointer of bank 2 on lowest-row grants instead
+  of round-robin grants. In the phase run, group 0 then wins none of its 113
+  round-robin contentions with group 3 at bank 2, against 11 of 107 with the
+  RTL.
+
+Both change only which request goes first, as the specification says of
+these rules. It gives the scan time exactly only for heads started by one
+START and bounds it otherwise. Both mutants act only when rows more than 64
+apart compete, and there the RTL's own figures swing by thousands of cycles
+with small changes to the start schedule. We ran the out-of-phase case with
+start offsets moved within the allowed 9 cycles, from a scratch copy of the
+bench and of the arbiter with each mutation applied by hand behind a plusarg
+(under ``build/``, not committed). In the 27 schedules that stayed within 9
+cycles, the RTL took 1,429 to 3,856 cycles from head 12's START to ``irq``,
+and the two mutants 1,267 to 3,856, never above 4,411. Mutant 100 was faster
+than the RTL in 10 schedules, slower in 5 and equal in 12. Mutant 109 was
+faster in 14 and slower in 13. A check that separates them would have to
+predict the cycle of each result beat, and that needs a cycle-exact
+reference of the arbiter, which we do not have. Both stay survivors, and the
+control bar passes with 15 of 20.
+
+While doing this we found that the bench's out-of-phase figure is one
+sample and not a worst case. With the targets at exactly 64 h cycles (all
+starts within 8 cycles of them), seven of eight ``pclk`` phases gave 4,032
+cycles from head 12's START to ``irq``, and one gave 1,961. That leaves 379
+cycles (9%) below the 4,411-cycle bound, against 2,170 for the bench's 2,241.
+These were scratch runs only.
+
+The bench is unchanged by this study, and so are the counts (26 of 30 over
+all modules, 15 of 20 in control logic). The final run::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 10 s
+  PASS  bench        15 of 15 items passed, 84 s
+  PASS  mutants      2 of 2 items passed, 328 s
+  SIGNOFF PARTIAL xattn_top (not signed off): 4 passed; not run: coverage, ...
+
+The equivalence arguments above are not machine-checked. Sign-off's own
+analysis of survivors did not run because the design is too large.
