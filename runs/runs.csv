@@ -22,3 +22,4 @@ tile_route,final,13.7,0,10.4,0,0,8293,"extracted, SPEF read per corner; insertio
 xattn_top_make_base,global route,-383.8,-120498.9,-7.9,3079,,,"clean make run of the committed RTL, 32 min 34 s; vertical overflow over tiles 3 and 4; DR-14 -110.8 ps; utilization 57.7%"
 xattn_top_strip_windows,global route,-642.2,-256746.8,,484,,,"strip rows only under the pin channels; figures before the routed repair, which did not finish; DR-14 -208.2 ps"
 xattn_top_scan_setup,global route,-434.8,-218375.7,,563,,,"strip windows and scan_in setup exception; figures before the routed repair, which did not finish; DR-14 -155.5 ps"
+tile_route_slew_margin,final,13.7,0,9.3,0,0,8247,"SLEW_MARGIN 20 at global route, 8 buffers; whole sign-off SIGNOFF PASS"

@@ -147,3 +147,41 @@ Notes from the run
   bump model above the tile.
 * The power figure comes from a run without cell delays, so glitch power is
   left out.
+
+Second pass with a slew margin
+------------------------------
+
+``flow/xattn_tile/route.mk`` now sets ``SLEW_MARGIN = 20``, so that repair
+at global route keeps every net 20% below its limit. The stamps showed that
+the tile's clock tree stage had been built from an earlier text of its
+settings, so ``make tile-gds`` redid the tile from the clock tree on, at 8
+threads. The global-route repair found 8 slew violations at the margin and
+inserted 8 buffers::
+
+  [INFO RSZ-0034] Found 8 slew violations.
+  [INFO RSZ-0038] Inserted 8 buffers in 7 nets.
+
+Detailed routing ended with no violation. The routed LEF is byte for byte the
+same as before, and the views were written again, one corner a session.
+The whole sign-off run then passed at every check:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 199 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS xattn_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+=======================================  ============  ============
+figure                                   first pass    second pass
+=======================================  ============  ============
+worst slew at FF (ns, limit 0.32)        0.357 (SE)    0.295
+pins over the slew limit at FF           58            0
+setup slack at SS (ps)                   +13.7         +13.7
+hold slack at FF (ps)                    +10.4         +9.3
+clock skew (ps)                          37.8          36.9
+utilization                              57.2%         57.2%
+static drop                              0.18%         0.18%
+=======================================  ============  ============
+
+The slew row was taken out of ``signoff/pending``, which would otherwise
+have failed ``electrical`` for a row with nothing under it.
