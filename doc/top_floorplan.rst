@@ -194,6 +194,30 @@ The constraints have a third mode for the flow. It is func timing with
 ``scan_en`` left free, so that repair buffers the scan enable (10,446 pins)
 and sees the shift paths. Sign-off always names func or shift.
 
+Clock tree
+----------
+
+``clk_core`` enters at the centre of the south edge, and the tree builder
+runs its trunk to the centre of the sink region, which is the spine's
+centre, and balances it from there in an H-tree. The tiles and the clock
+gates form the macro tree and the registers the register tree, both under
+the same root. Each tile clock pin carries the routed tile's own insertion
+(about 225 ps at SS, read from its Liberty view), and the builder balances
+the tile pins against the top's registers with that latency included, so
+that the top's flops and the tiles' flops are clocked together.
+
+The SRAM clock pins are taken off ``clk_core`` for the build and then each is
+joined to the nearest leaf net of the register tree. Left on the net, the
+builder would hang them on the macro tree beside the tiles, where they would
+be clocked about one tile insertion ahead of the bank registers that they
+feed.
+
+Until the tree is built, the top's clocks are ideal, so synthesis and
+placement time the tile by the placed tile's views, whose arcs also start at
+an ideal clock. From the tree on, the routed tile's views are read. With
+the routed views and ideal top clocks, every tile output looked 225 ps late
+and every tile input 225 ps early, and placement repaired the wrong paths.
+
 Known limits
 ------------
 

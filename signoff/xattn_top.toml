@@ -1,5 +1,10 @@
-include = "signoff/xattn_top.limits.toml"
+include = ["signoff/xattn_top.limits.toml", "signoff/xattn_top.sources.toml"]
 design = "designs/xattn_top.json"
+# Every tool time-out is doubled for the top.
+patience = 2
+
+[vars]
+tile_views = "build/flow/views/xattn_tile/base"
 
 [[mode]]
 name = "func"
@@ -31,12 +36,13 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram7_256x32"
 
-# The placeholder views stand until the tile flow's abstract has a typical
-# view too.
+# The routed tile's views, each written in a session of its own corner. The
+# early run on the synthesized top names the placeholder's views instead.
 [[macro]]
 name = "xattn_tile"
-lef = "build/flow/xattn_top_placeholder/xattn_tile.lef"
-lib = { slow = "build/flow/xattn_top_placeholder/xattn_tile_slow.lib", typical = "build/flow/xattn_top_placeholder/xattn_tile_typical.lib", fast = "build/flow/xattn_top_placeholder/xattn_tile_fast.lib" }
+lef = "$tile_views/xattn_tile.lef"
+gds = "build/flow/results/asap7/xattn_tile/base/6_final.gds"
+lib = { slow = "$tile_views/xattn_tile_slow.lib", typical = "$tile_views/xattn_tile_typical.lib", fast = "$tile_views/xattn_tile_fast.lib" }
 
 # CROSSINGS
 [[crossing]]

@@ -10,8 +10,14 @@ export PLATFORM = asap7
 # The tile flow's abstract replaces the placeholder once it exists.
 TILE_VIEWS ?= $(PROJECT_ROOT)/build/flow/xattn_top_placeholder
 export TILE_LEF ?= $(TILE_VIEWS)/xattn_tile.lef
-export TILE_LIB_SLOW ?= $(TILE_VIEWS)/xattn_tile_slow.lib
-export TILE_LIB_FAST ?= $(TILE_VIEWS)/xattn_tile_fast.lib
+
+# Until the top's tree is built its clocks are ideal, so the tile is timed by
+# the placed tile's views, whose arcs start at an ideal clock too. The routed
+# tile's arcs carry its 225 ps of insertion, which with ideal top clocks made
+# every tile output look that much late and every input that much early.
+TILE_IDEAL_VIEWS ?= $(TILE_VIEWS)
+export TILE_LIB_SLOW ?= $(TILE_IDEAL_VIEWS)/xattn_tile_slow.lib
+export TILE_LIB_FAST ?= $(TILE_IDEAL_VIEWS)/xattn_tile_fast.lib
 
 RAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 RAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib

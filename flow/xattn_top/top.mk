@@ -5,13 +5,17 @@ TOP_REPORTS = $(call reports_dir,xattn_top,$(TOP_VARIANT))
 TOP_STAMPS = $(call stamps_dir,xattn_top,$(TOP_VARIANT))
 TOP_PLACEHOLDER = $(WORK_HOME)/xattn_top_placeholder
 
-# The tile flow's abstract replaces the placeholder once it is written.
-TOP_TILE_VIEWS ?= $(if $(wildcard $(TILE_ABSTRACT)/xattn_tile.lef),$(TILE_ABSTRACT),$(TOP_PLACEHOLDER))
-TOP_ORFS = $(call orfs,xattn_top,$(TOP_VARIANT),$(1),TOP_RTL_DIR=$(TOP_RTL_DIR) TILE_VIEWS=$(TOP_TILE_VIEWS))
+# The routed tile's views replace the placed abstract, and that the
+# placeholder, as soon as each is written.
+TOP_TILE_VIEWS ?= $(firstword $(foreach views,$(TILE_VIEWS) $(TILE_ABSTRACT),$(if $(wildcard $(views)/xattn_tile.lef),$(views))) $(TOP_PLACEHOLDER))
+TOP_TILE_GDS = $(TILE_RESULTS)/6_final.gds
+TOP_TILE_IDEAL_VIEWS ?= $(if $(wildcard $(TILE_ABSTRACT)/xattn_tile_slow.lib),$(TILE_ABSTRACT),$(TOP_TILE_VIEWS))
+TOP_ORFS = $(call orfs,xattn_top,$(TOP_VARIANT),$(1),TOP_RTL_DIR=$(TOP_RTL_DIR) TILE_VIEWS=$(TOP_TILE_VIEWS) TILE_IDEAL_VIEWS=$(TOP_TILE_IDEAL_VIEWS))
 
 TOP_RTL = $(addprefix $(TOP_RTL_DIR)/,$(notdir $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/xattn_top.json"))["files"]))')))
 TOP_SETTINGS = flow/xattn_top/config.mk flow/xattn_top/xattn_top.sdc
-TOP_KEYS = -- DONT_USE_CELLS=$(DONT_USE_CELLS) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) TILE_VIEWS=$(TOP_TILE_VIEWS)
+TOP_KEYS = -- DONT_USE_CELLS=$(DONT_USE_CELLS) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	TILE_IDEAL_VIEWS=$(TOP_TILE_IDEAL_VIEWS)
 
 # TILE PLACEHOLDER
 $(TOP_PLACEHOLDER)/xattn_tile.lef: flow/xattn_top/tile_placeholder.py flow/xattn_top/tile_pin_order.csv rtl/xattn_tile.sv rtl/xattn_pkg.sv
@@ -38,7 +42,8 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash
 
 # GLOBAL PLACEMENT
 $(TOP_STAMPS)/gplace.hash: $(TOP_STAMPS)/floorplan.done FORCE
-	@$(STAMP) $@ $< flow/xattn_top/scan_stitch.tcl $(TOP_SETTINGS) $(TOP_KEYS)
+	@$(STAMP) $@ $< flow/xattn_top/scan_stitch.tcl $(TOP_SETTINGS) \
+	  $(TOP_TILE_IDEAL_VIEWS)/xattn_tile_slow.lib $(TOP_TILE_IDEAL_VIEWS)/xattn_tile_fast.lib $(TOP_KEYS)
 
 $(TOP_STAMPS)/gplace.done: $(TOP_STAMPS)/gplace.hash
 	$(call TOP_ORFS,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
@@ -52,24 +57,69 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash
 	$(call TOP_ORFS,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	cp $< $@
 
-# GLOBAL ROUTE
-$(TOP_STAMPS)/groute.hash: $(TOP_STAMPS)/place.done FORCE
-	@$(STAMP) $@ $< flow/xattn_top/groute.tcl $(TOP_SETTINGS) $(TOP_KEYS)
+# STAGES AFTER PLACEMENT
+# These read backend.mk for their settings and run on 8 threads.
+TOP_BACKEND_CORES = 8
+TOP_BACKEND_ORFS = $(call orfs,xattn_top,$(TOP_VARIANT),$(1),TOP_RTL_DIR=$(TOP_RTL_DIR) TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	TILE_IDEAL_VIEWS=$(TOP_TILE_IDEAL_VIEWS) TILE_GDS=$(TOP_TILE_GDS) DESIGN_CONFIG=$(CURDIR)/flow/xattn_top/backend.mk NUM_CORES=$(TOP_BACKEND_CORES) $(2))
+TOP_BACKEND_KEYS = -- DONT_USE_CELLS=$(DONT_USE_CELLS) NUM_CORES=$(TOP_BACKEND_CORES) FLOW_HOME=$(FLOW_HOME) TILE_VIEWS=$(TOP_TILE_VIEWS)
 
-$(TOP_STAMPS)/groute.done: $(TOP_STAMPS)/groute.hash
-	QT_QPA_PLATFORM=offscreen $(call TOP_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/xattn_top/groute.tcl RUN_LOG_NAME_STEM=top_groute OR_ARGS=-gui)
+# CLOCK TREE
+$(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done FORCE
+	@$(STAMP) $@ $< flow/xattn_top/backend.mk flow/xattn_top/cts.mk flow/xattn_top/cts_pre.tcl flow/xattn_top/cts.tcl \
+	  $(TOP_SETTINGS) $(TOP_TILE_VIEWS)/xattn_tile_slow.lib $(TOP_TILE_VIEWS)/xattn_tile_fast.lib $(TOP_BACKEND_KEYS)
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
+	$(call TOP_BACKEND_ORFS,do-4_1_cts do-4_cts)
 	cp $< $@
 
-.PHONY: top-synth top-floorplan top-gplace top-place top-groute top-early top-picture
+# GLOBAL ROUTE
+$(TOP_STAMPS)/groute.hash: $(TOP_STAMPS)/cts.done FORCE
+	@$(STAMP) $@ $< flow/xattn_top/route.mk flow/xattn_top/groute_report.tcl $(TOP_BACKEND_KEYS)
+
+$(TOP_STAMPS)/groute.done: $(TOP_STAMPS)/groute.hash
+	$(call TOP_BACKEND_ORFS,do-5_1_grt)
+	cp $< $@
+
+# DETAILED ROUTE
+$(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/groute.done FORCE
+	@$(STAMP) $@ $< flow/xattn_top/route.mk $(TOP_BACKEND_KEYS)
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
+	$(call TOP_BACKEND_ORFS,do-5_2_route)
+	cp $< $@
+
+# FILL AND FINAL REPORT
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.done FORCE
+	@$(STAMP) $@ $< flow/xattn_top/final.mk flow/xattn_top/final_rc.tcl flow/xattn_top/final_report.tcl $(TOP_BACKEND_KEYS)
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
+	$(call TOP_BACKEND_ORFS,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	cp $< $@
+
+# GDS
+# The tile's own GDS replaces its abstract in the stream.
+$(TOP_STAMPS)/gds.hash: $(TOP_STAMPS)/final.done FORCE
+	@$(STAMP) $@ $< $(TOP_TILE_GDS) $(TOP_BACKEND_KEYS)
+
+$(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.hash
+	$(call TOP_BACKEND_ORFS,do-gds)
+	cp $< $@
+
+.PHONY: top-synth top-floorplan top-gplace top-place top-cts top-groute top-route top-final top-gds top-early top-picture
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-gplace: $(TOP_STAMPS)/gplace.done
 top-place: $(TOP_STAMPS)/place.done
+top-cts: $(TOP_STAMPS)/cts.done
 top-groute: $(TOP_STAMPS)/groute.done
+top-route: $(TOP_STAMPS)/route.done
+top-final: $(TOP_STAMPS)/final.done
+top-gds: $(TOP_STAMPS)/gds.done
 
-# Sign-off names the placeholder's views until the tile abstract has a typical view.
-top-early: top-synth $(TOP_PLACEHOLDER)/xattn_tile.lef
-	signoff run signoff/xattn_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/xattn_top.early
+# The early run reads the views that synthesis read.
+top-early: top-synth
+	signoff run signoff/xattn_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D tile_views=$(TOP_TILE_VIEWS) --out build/signoff/xattn_top.early
 
 # CHECKS
 TOP_CI_ODB = $(TOP_RESULTS)/3_3_place_gp.odb
@@ -85,3 +135,11 @@ top-cut: top-floorplan
 top-picture: top-place
 	ODB=$(TOP_RESULTS)/3_place.odb PICTURE=$(CURDIR)/runs/xattn_top_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -gui -exit flow/xattn_top/picture.tcl
+
+# POWER SOURCES
+# Sign-off feeds the top's IR drop run at bump points on the M9 straps,
+# which the grid lays at floorplan, so the list is written from that stage.
+.PHONY: top-power-sources
+top-power-sources: top-floorplan
+	$(OPENROAD) -no_init -no_splash -python -exit scripts/power_sources.py \
+	  --odb $(TOP_RESULTS)/2_floorplan.odb --out signoff/xattn_top.sources.toml
