@@ -14,7 +14,7 @@ help:
 
 # CI
 # The checks that every landing runs, from a clean checkout.
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-signoff-tile ci-signoff-top
 ci: ci-model ci-signoff-tile ci-signoff-top tile-lanes32 x-check tile-ci top-early

@@ -82,11 +82,17 @@ $(TOP_STAMPS)/groute.done: $(TOP_STAMPS)/groute.hash
 	cp $< $@
 
 # DETAILED ROUTE
+# The router's first pass takes about half an hour on the top. With 20
+# passes allowed (route.mk), the first had 10,335 markers a fifth of the way
+# through, which put the end of the run hours away, so this pass stops after
+# the first and leaves its markers for sign-off to count.
+TOP_ROUTE_PASSES = 1
+
 $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/groute.done FORCE
-	@$(STAMP) $@ $< flow/xattn_top/route.mk $(TOP_BACKEND_KEYS)
+	@$(STAMP) $@ $< flow/xattn_top/route.mk $(TOP_BACKEND_KEYS) TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES)
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
-	$(call TOP_BACKEND_ORFS,do-5_2_route)
+	$(call TOP_BACKEND_ORFS,do-5_2_route,DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES))
 	cp $< $@
 
 # FILL AND FINAL REPORT

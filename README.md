@@ -18,91 +18,92 @@ The picture is the top's placement density from the run recorded in
 MX) facing the spine, with the 12 SRAM macros standing beside the central
 logic block. The routed tile is pictured in `runs/xattn_tile_routed.png`.
 
-**Status: trial netlist. Not signed off.** Both levels are built at full size
-from the first synthesis. The tile is routed to GDS and its whole sign-off run
-ends SIGNOFF OPEN, with one open item (scan-enable slew). The top is placed and
-globally routed but misses timing, routing and size targets (see below). The bench figures come from sign-off's bench check in CI at commit
-`517e38d` (the RTL is unchanged since `387abf6`), the tile's layout figures
-from its whole sign-off run on that RTL, and the top's layout figures from
-the runs named in the table, with the flow of commit `0e0943b`.
+**Status: first full pass. Not signed off.** The tile is routed to GDS and
+its whole sign-off run ends SIGNOFF PASS. The top is placed within its
+timing target and taken through clock tree, global route and detailed
+routing on a first pass that misses timing after the tree (see below). The
+figures in this file come from commit `TOPCOMMIT` unless a row names another
+source.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| 16 heads over 1,024 rows, START to irq | at most 1,060 cycles | 1,040 cycles | top bench `workload` (seed 1) |
+| 16 heads over 1,024 rows, START to irq | at most 1,060 cycles | 1,040 cycles | sign-off `bench`, top (`workload`, seed 1) |
 | back-to-back decoder step | (recorded, DR-4) | 1,216 cycles START to START | top bench `workload` |
-| out of phase, 16 heads 64 cycles apart | irq within 4,411 cycles of head 12's START | 2,241 cycles | top bench `phase` (seed 3) |
-| late head (shortest APB lag, 45 cycles) | 1,060 for the late head, 1,060 + lag for its group | 1,049 and 1,102 | top bench `late` (seed 3), `runs/top_late_head.rst` |
-| tile row, query and request budget | 722 ps | in the tile SDC, against the mean clock arrival; met in the routed tile's sign-off | `runs/tile_signoff.rst` |
-| tile placed timing at SS (scan, OCV, uncertainty, ideal clocks) | WNS no worse than -55 ps | WNS +10.1 ps, TNS 0 | `runs/tile_route.rst` (+16.7 ps on the earlier text of the RTL, `runs/tile_rtl_timing.rst`) |
-| tile routed timing, extracted | slack not negative at SS and FF | setup +13.7 ps at SS, hold +10.4 ps at FF | `runs/tile_route.rst`, sign-off `slack` |
-| tile whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, `electrical` open (58 scan-enable pins at up to 0.357 ns against 0.32 ns at FF) | `runs/tile_signoff.rst` |
-| tile clock insertion | about 150 ps | 222 ps at SS, 138 ps at FF; skew 37.8 ps | `runs/tile_route.rst` |
-| top placed timing at SS | WNS no worse than -55 ps | placed -74.2 ps (flow mode); func -434.8 ps at global route before repair | `runs/xattn_top_strip.rst` (estimate: placed tile abstract, typical-only SRAM views) |
-| bank read register to tile row register (DR-14) | slack not negative | +59.6 ps placed, -155.5 ps at global route before repair | `runs/xattn_top_strip.rst` |
-| top global route overflow | 0 | 563 (3,079 before the strip windows) | `runs/xattn_top_strip.rst` |
-| tile cells | about 28,000 (sign-off size limit 84,000) | 60,192 synthesized at 64 lanes; 37,974 at 32 lanes on the earlier text | sign-off `size`, `runs/tile_rtl_timing.rst` |
-| top logic cells | about 18,000 (sign-off size limit 54,000) | about 63,000 (67,817 with buffers) | `runs/xattn_top_groute.rst` |
-| tile utilization | 58% routed | 57% routed (8,293 um2 of cells), die 149.6 x 100.4 um | `runs/tile_route.rst` |
-| top utilization | 52% | 57.7% placed, die 1,260 x 370 um (3.40:1) | `runs/xattn_top_groute.rst` |
-| channels between tiles | at most 12 um | 11.76 um | `doc/top_floorplan.rst` |
-| SLVT share | at most 32% per level | tile 16.8% placed (routed share not measured); top not measured | `runs/tile_placement.rst` |
-| clk_core skew over both levels | 100 ps | not measured (no clock tree yet) | |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.18% (fed at its M6 pins); top not run | sign-off `ir`, tile |
-| layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M1-M6 with power pins on M6; top not routed | sign-off `routing`, tile |
-| bench coverage | 90% lines and branches | passes at both levels (3 of 3 items each) | sign-off `coverage`, tile in `runs/tile_signoff.rst`, top `--only coverage` at `10a9ce1` |
-| mutants caught | 26 of 30, 14 of 20 control | tile passes; top 26 of 30 and 15 of 20 | sign-off `mutants`, `runs/top_mutants.rst` |
+| out of phase, 16 heads 64 cycles apart | irq within 4,411 cycles of head 12's START | 2,241 cycles in the bench; 4,032 in seven of eight pclk phases of a scratch sweep | top bench `phase`, `runs/top_mutants.rst` |
+| late head (shortest APB lag, 45 cycles) | 1,060 for the late head, 1,060 + lag for its group | 1,049 and 1,102 | top bench `late`, `runs/top_late_head.rst` |
+| tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/tile_signoff.rst` (second pass) |
+| tile routed timing, extracted | slack not negative at SS and FF | setup +13.7 ps at SS, hold +9.3 ps at FF | sign-off `slack`, tile |
+| tile placed timing at SS | WNS no worse than -55 ps | +10.1 ps | `runs/tile_route.rst` |
+| tile clock insertion | about 150 ps | 222 ps at SS, 138 ps at FF; skew 36.9 ps | sign-off `clocks`, tile |
+| tile utilization | 58% | 57.2% routed, die 149.3 x 100.7 um | sign-off, tile |
+| tile slew at FF | 0.32 ns | 0.295 ns worst | sign-off `electrical`, tile |
+| top placed timing at SS (ideal clocks, placed tile views) | WNS no worse than -55 ps | -3.7 ps, TNS -15.8 ps | `runs/xattn_top_pass1.rst` |
+| bank read register to tile row register (DR-14) | slack not negative | +4.2 ps placed; -575.7 ps at global route after the tree | `runs/xattn_top_pass1.rst` |
+| top timing after the tree | slack not negative | TOPCTS | `runs/xattn_top_pass1.rst` |
+| top global route overflow | 0 | 829 | `runs/xattn_top_pass1.rst` |
+| top routed | no router violation | TOPDRT | `runs/xattn_top_pass1.rst` |
+| top cells | sign-off size limit 54,000 (36,000 planned) | 53,775 logic cells, buffers and ties aside | sign-off `size`, top |
+| top utilization | 52% | 57.7% placed (tile footprints 50% of the core) | `check-targets`, `runs/flat_timing_check.rst` |
+| channels between tiles | at most 12 um | 11.61 um | `check-targets` |
+| SLVT share | at most 32% per level | tile 15.8%; top 9.2% placed | `check-targets` |
+| clk_core skew over both levels | 100 ps | TOPSKEW | TOPSKEWRUN |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.18%; top TOPIR | sign-off `ir` |
+| layers | tile M1-M6, top M1-M7, M8-M9 power | tile M1-M6, pins on M6; top routed on M2-M7 with an M7-M9 grid | sign-off `routing` |
+| bench coverage | 90% lines and branches | tile passes; top 99.3% lines, 98.7% branches | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 control | tile passes; top 26 of 30 and 15 of 20 | sign-off `mutants`, `runs/top_mutants.rst` |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
-* Specification (`doc/specification.rst`), interface (`doc/interface.rst`) and
-  the review table (`doc/design_review.rst`), including the three cases of the
-  second review (DR-16 framing, DR-17 reset crossings, DR-18 query buffer).
-* Protocol models in Murphi (`model/murphi/`, `make model`, outside CI).
-* Bit-exact Python model (`model/xattn_model.py`) and vector generators.
-* Full RTL of both levels, the tile bench (8 runs) and the top bench (11
-  runs), all passing at 64 lanes; the tile bench also passes at 32 lanes.
-* Tile flow through clock tree, routing and GDS with LEF and Liberty per
-  corner (`make tile-gds tile-views`), and a whole tile sign-off run; top flow
-  through global route; scan chains stitched at both levels; the scan shift check
-  passes on the placed tile, and the four-state reset check passes on the RTL
-  of both levels.
-* Sign-off's function checks in CI: lock, design, bench and mutants pass at
-  both levels. A clean checkout runs `.ci/run` in about 25 minutes.
+* Specification, interface and review table (`doc/`), protocol models
+  (`make model`), bit-exact model and vector generators.
+* Full RTL of both levels, the tile bench (8 runs, also at 32 lanes) and the
+  top bench (11 runs), all passing.
+* The tile: routed to GDS with LEF and Liberty written one corner a session,
+  whole sign-off SIGNOFF PASS, scan shift simulation and four-state reset
+  check pass.
+* Both levels placed at 1.111 ns within the timing target (tile +10.1 ps,
+  top -3.7 ps).
+* Own checks, each seen to fail on a bad input: scan shift at both levels
+  (`make tile-scan-shift`, `make top-scan-shift`), four-state reset
+  (`make x-check`), flat timing of both levels (`make flat-timing`), and
+  utilization, channels and SLVT share (`make check-targets`). The SDCs set
+  no slew limit on clock paths, and `check-targets` fails if one appears.
+* `make signoff` builds both levels from the checkout to GDS and runs both
+  sign-off runs and every own check.
+* Top sign-off's function checks at this RTL: lock, design, bench, coverage,
+  mutants and size pass.
 
 Open:
 
-* Top timing (-434.8 ps at global route before repair; the repair on the
-  global-route parasitics has not finished in any run), top global-route
-  overflow (563, horizontal beside bank 1), top utilization (57.7% against
-  52%) and top cell count (about 63,000 logic cells against the size limit of
-  54,000).
-* Known mutant survivors: four in the all-modules draw are argued as
-  equivalent or set aside, and five in the control draw have no test yet
-  (`runs/top_mutants.rst`).
-* The late-head case of the plan (a 10-cycle lag) cannot be produced at the
-  ports; at the shortest APB lag the late head's group ends 1,102 cycles
-  after its START, which the specification allows as 1,060 plus the lag.
-* The tile's scan-enable slew (`signoff/pending`), its clock insertion above
-  the planned 150 ps at SS, and the tile views used by the top, which still
-  come from the placed tile.
-* At the top: no clock tree, routing, GDS, hand-off views or whole sign-off
-  run yet; no flat timing across both levels, no skew, IR drop or power.
+* The top misses timing once its clock tree is built: the register tree's
+  leaves reach 835 to 997 ps against 530 ps at the tile clock pins, so the
+  top's registers are clocked 80 to 240 ps after the tiles' flops, and the
+  bank read register to tile row path (DR-14) misses by hundreds of ps.
+  Global route ends with 829 overflow beside bank 1. See
+  `runs/xattn_top_pass1.rst`.
+* TOPOPEN
+* The top's 52% utilization is out of reach with the spine that the
+  inner-bank cut asks for; the tile footprints alone take 50% of the core.
+* Control mutants 100 and 109 (arbiter pointers) survive with no test; 92,
+  94 and 105 are argued equivalent (`runs/top_mutants.rst`). The bench's
+  out-of-phase figure is one sample, and the worst start phase found comes
+  within 379 cycles of the bound.
 * The protocol models cover 2 groups of 2 tiles and 2 banks, and differ from
   the RTL's arbiter in the rules listed in the specification.
+* RTL freeze is not declared, because the top's timing after the tree may
+  still call for RTL changes, so coverage is not yet in CI.
 
-`signoff/pending` lists the tile's open sign-off item with its figure. The
-top has had no whole sign-off run yet, so its open items above are not yet
-rows there.
+`signoff/pending` lists the open sign-off items with their figures.
 
 ## Building and testing
 
 The test command is `.ci/run`, which installs what it uses and runs `make ci`:
-the model tests, `signoff run --only lock,design,bench,mutants` at both
-levels, the tile bench at 32 lanes, the tile flow through global placement
+the model tests, `signoff run --only lock,design,bench,coverage,mutants` at
+both levels, the tile bench at 32 lanes, the tile flow through global placement
 with its constraint, macro and supply checks, `signoff run --early` on the
 placed tile and the synthesized top, and the floorplan and scan check.
 
@@ -113,8 +114,11 @@ placed tile and the synthesized top, and the floorplan and scan check.
 | `make model` | Murphi models (rumur, outside CI) |
 | `make tile-place`, `make tile-abstract` | tile flow through placement, placed tile LEF and Liberty |
 | `make tile-gds`, `make tile-views` | tile clock tree, routing, GDS, routed LEF and Liberty per corner |
-| `make top-place`, `make top-groute` | top flow through global route |
-| `make tile-scan-shift`, `make x-check` | scan shift simulation, four-state reset check |
+| `make top-place`, `make top-cts`, `make top-groute`, `make top-route`, `make top-gds` | top flow by stage, to GDS |
+| `make signoff` | both levels from the checkout to GDS, both whole sign-off runs and every own check (hours) |
+| `make tile-scan-shift`, `make top-scan-shift`, `make x-check` | scan shift simulation at each level, four-state reset check |
+| `make flat-timing`, `make check-targets` | flat timing of both levels per corner; utilization, channels, SLVT share |
+| `make top-power-sources` | bump feed points for the top's IR run (`signoff/xattn_top.sources.toml`) |
 
 Results go to `build/`, which is best made a link to a cache folder outside
 the checkout.
