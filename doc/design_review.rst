@@ -130,7 +130,9 @@ README.
        and M6 tracks. Group buses run in the strip on their own side.
      - Top global route with tile abstracts and macros placed, overflow read
        at the inner-bank cut (runs/).
-     - open: the cut holds, but the top overflows 62,494 over the south tiles
+     - open: both inner-bank cuts stay below their tracks (M6 1,242 of 2,531
+       at bank 1), but 829 overflow remains beside bank 1 after five rounds
+       (runs/xattn_top_pass1.rst)
 
    * - DR-12
      - A tile outline sized at exactly 58% from an estimate lands at 62 to 72%
@@ -160,7 +162,9 @@ README.
        strips and must meet 722 ps in one cycle.
      - Placed, then flat, timing of the bank read register to tile row
        register path at SS.
-     - open: +34.6 ps placed, -283.8 ps at global route; flat timing not run
+     - open: +4.2 ps placed, -575.7 ps at global route after the clock tree,
+       which clocks the bank registers about 140 ps after the tile's flops
+       (runs/xattn_top_pass1.rst)
 
    * - DR-15
      - A clock trunk from the south edge along the spine leaves about 490 ps

@@ -22,8 +22,8 @@ logic block. The routed tile is pictured in `runs/xattn_tile_routed.png`.
 its whole sign-off run ends SIGNOFF PASS. The top is placed within its
 timing target and taken through clock tree, global route and detailed
 routing on a first pass that misses timing after the tree (see below). The
-figures in this file come from commit `TOPCOMMIT` unless a row names another
-source.
+figures in this file come from commit `8c35583` (the RTL of `ca2aaad`) unless a
+row names another source.
 
 ## Targets and measured results
 
@@ -41,15 +41,15 @@ source.
 | tile slew at FF | 0.32 ns | 0.295 ns worst | sign-off `electrical`, tile |
 | top placed timing at SS (ideal clocks, placed tile views) | WNS no worse than -55 ps | -3.7 ps, TNS -15.8 ps | `runs/xattn_top_pass1.rst` |
 | bank read register to tile row register (DR-14) | slack not negative | +4.2 ps placed; -575.7 ps at global route after the tree | `runs/xattn_top_pass1.rst` |
-| top timing after the tree | slack not negative | TOPCTS | `runs/xattn_top_pass1.rst` |
+| top timing after the tree | slack not negative | -172.5 ps after capped repair at the tree; -492.6 ps (TNS -628.6 ns, hold -105.7 ps) in the final extracted report | `runs/xattn_top_pass1.rst` |
 | top global route overflow | 0 | 829 | `runs/xattn_top_pass1.rst` |
-| top routed | no router violation | TOPDRT | `runs/xattn_top_pass1.rst` |
+| top routed | no router violation | GDS written after one router pass with 10,864 markers left | `runs/xattn_top_pass1.rst` |
 | top cells | sign-off size limit 54,000 (36,000 planned) | 53,775 logic cells, buffers and ties aside | sign-off `size`, top |
 | top utilization | 52% | 57.7% placed (tile footprints 50% of the core) | `check-targets`, `runs/flat_timing_check.rst` |
 | channels between tiles | at most 12 um | 11.61 um | `check-targets` |
 | SLVT share | at most 32% per level | tile 15.8%; top 9.2% placed | `check-targets` |
-| clk_core skew over both levels | 100 ps | TOPSKEW | TOPSKEWRUN |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.18%; top TOPIR | sign-off `ir` |
+| clk_core skew over both levels | 100 ps | not measured on the final views (`make flat-timing` ran only on development inputs); the top's own tree spreads 737 ps | `runs/flat_timing_check.rst`, `runs/xattn_top_pass1.rst` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.18%; top not run | sign-off `ir` |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile M1-M6, pins on M6; top routed on M2-M7 with an M7-M9 grid | sign-off `routing` |
 | bench coverage | 90% lines and branches | tile passes; top 99.3% lines, 98.7% branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | tile passes; top 26 of 30 and 15 of 20 | sign-off `mutants`, `runs/top_mutants.rst` |
@@ -85,7 +85,11 @@ Open:
   bank read register to tile row path (DR-14) misses by hundreds of ps.
   Global route ends with 829 overflow beside bank 1. See
   `runs/xattn_top_pass1.rst`.
-* TOPOPEN
+* The top's GDS exists from committed files (`make top-gds`), but its
+  routing holds 10,864 router markers after one pass, and no whole sign-off
+  run of the top's layout and timing has been made yet, so its failures are
+  not yet rows in `signoff/pending`. Flat timing, the top scan shift check
+  and the target checks have not run on the final top.
 * The top's 52% utilization is out of reach with the spine that the
   inner-bank cut asks for; the tile footprints alone take 50% of the core.
 * Control mutants 100 and 109 (arbiter pointers) survive with no test; 92,
