@@ -99,7 +99,7 @@ Open:
 * The protocol models cover 2 groups of 2 tiles and 2 banks, and differ from
   the RTL's arbiter in the rules listed in the specification.
 * RTL freeze is not declared, because the top's timing after the tree may
-  still call for RTL changes, so coverage is not yet in CI.
+  still call for RTL changes. Coverage already runs in CI at both levels.
 
 `signoff/pending` lists the open sign-off items with their figures.
 
