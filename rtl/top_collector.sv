@@ -24,12 +24,12 @@ module top_collector
   output logic [3:0]                    done_head
 );
 
-  localparam int TILES_PER_GROUP = HEADS / GROUPS;
+  localparam int TILES_PER_GROUP = HEADS / GROUPS;      // four, so a head is {lane, tile}
   localparam int LAST_BEAT       = RES_BEATS - 1;
 
   logic [GROUPS-1:0]            hold_valid;
   logic [GROUPS-1:0][255:0]     hold_data;
-  logic [GROUPS-1:0][3:0]       hold_head;
+  logic [GROUPS-1:0][1:0]       hold_tile;
   logic [GROUPS-1:0]            hold_last;
   logic [GROUPS-1:0]            hold_taken;
 
@@ -55,23 +55,26 @@ module top_collector
     logic                                 finished_q;      // tile_q released its last beat on the last edge
     logic                                 pack_full_q;
     logic                                 pack_last_q;
-    logic [3:0]                           pack_head_q;
+    logic [1:0]                           pack_tile_q;
     logic [3:0][RES_W-1:0]                pack_q;
     logic                                 hold_valid_q;
     logic [255:0]                         hold_data_q;
-    logic [3:0]                           hold_head_q;
+    logic [1:0]                           hold_tile_q;
     logic                                 hold_last_q;
 
     logic [TILES_PER_GROUP-1:0]           eligible;
     logic                                 select;
     logic [1:0]                           select_tile;
     logic                                 accept;
+    logic                                 ready_any;
     logic [RES_W-1:0]                     beat_data;
     logic                                 last_beat;
     logic                                 move;
     logic                                 active_next;
     logic [1:0]                           tile_next;
     logic                                 pack_full_next;
+    logic                                 pack_full_plan;
+    logic                                 active_plan;
     logic                                 hold_valid_next;
     logic                                 hold_clock;
     logic [TILES_PER_GROUP-1:0]           ready_next;
@@ -100,6 +103,7 @@ module top_collector
     // back. Each copy is placed beside its own tile's gates, and its input
     // comes from registers of the lane alone, so it has the whole cycle to
     // get there.
+    assign ready_any = |ready_q;
     assign accept    = |(ready_q & res_valid[BASE +: TILES_PER_GROUP]);
     assign last_beat = (beat_q == 5'(LAST_BEAT));
 
@@ -120,10 +124,13 @@ module top_collector
       );
     end
 
+    // The free slot is written whenever a beat is offered, so the far tile's
+    // res_valid does not reach the 256 enables. A slot written with no beat
+    // is not counted and is written again.
     always_ff @(posedge clk_core) begin
-      if (accept) begin
+      if (ready_any) begin
         pack_q[slot_q] <= beat_data;
-        pack_head_q    <= 4'(BASE) + 4'(tile_q);
+        pack_tile_q    <= tile_q;
       end
     end
 
@@ -166,10 +173,16 @@ module top_collector
     end
 
     // A beat may enter slot 0 on the edge that moves a full pack. The
-    // decision leaves out_ready aside to keep the port path short.
+    // decision leaves out_ready aside to keep the port path short, and it
+    // counts every offered beat as accepted, because res_valid from a tile
+    // 600 um away leaves no time for it. After an offer that was not taken,
+    // ready is low for one cycle, and it is never high without room.
+    assign pack_full_plan = (pack_full_q & ~move) | (ready_any & ((slot_q == 2'd3) | last_beat));
+    assign active_plan    = (active_q & ~(ready_any & last_beat)) | select;
+
     always_comb begin
       ready_next = '0;
-      if (rst_n && active_next && (!pack_full_next || (!hold_valid_q && !move))) begin
+      if (rst_n && active_plan && (!pack_full_plan || (!hold_valid_q && !move))) begin
         ready_next = TILES_PER_GROUP'(1) << tile_next;
       end
     end
@@ -184,20 +197,21 @@ module top_collector
 
     always_ff @(posedge hold_clock) begin
       hold_data_q <= pack_last_q ? {{(256-RES_W){1'b0}}, pack_q[0]} : pack_q;
-      hold_head_q <= pack_head_q;
+      hold_tile_q <= pack_tile_q;
       hold_last_q <= pack_last_q;
     end
 
     always_ff @(posedge clk_core) begin
       if (rst_n) begin
         assert (beat_select == TILES_PER_GROUP'(1) << tile_q);
+        assert (!(accept && pack_full_q && !move));
       end
     end
 
     assign res_ready[BASE +: TILES_PER_GROUP] = ready_q;
     assign hold_valid[g] = hold_valid_q;
     assign hold_data[g]  = hold_data_q;
-    assign hold_head[g]  = hold_head_q;
+    assign hold_tile[g]  = hold_tile_q;
     assign hold_last[g]  = hold_last_q;
   end
 
@@ -230,7 +244,7 @@ module top_collector
       if (load) begin
         pointer_q  <= grant_index + 2'd1;
         out_last_q <= hold_last[grant_index];
-        out_head_q <= hold_head[grant_index];
+        out_head_q <= {grant_index, hold_tile[grant_index]};
       end
     end
   end
