@@ -45,14 +45,16 @@ gds = "build/flow/results/asap7/xattn_tile/base/6_final.gds"
 lib = { slow = "$tile_views/xattn_tile_slow.lib", typical = "$tile_views/xattn_tile_typical.lib", fast = "$tile_views/xattn_tile_fast.lib" }
 
 # CROSSINGS
+# Registers go by the names that they have in the final netlist, where each
+# hold register of the handshake is named after the port that it drives.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_slave.request_q"]
+from = ["u_apb_slave.request"]
 reason = "APB request of the four-phase handshake, into clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.acknowledge_q"]
+from = ["u_registers.acknowledge"]
 reason = "acknowledge of the four-phase handshake, into pclk"
 
 [[crossing]]
@@ -62,12 +64,12 @@ reason = "each synchronized reset reaches the other domain through a two-flop sy
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_slave.write_q", "u_apb_slave.addr_q", "u_apb_slave.wdata_q"]
+from = ["u_apb_slave.request_write", "u_apb_slave.request_addr", "u_apb_slave.request_wdata"]
 reason = "held from the request's rise until the acknowledge is seen, and sampled only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.response_rdata_q", "u_registers.response_error_q"]
+from = ["u_registers.response_rdata", "u_registers.response_error"]
 reason = "held while the acknowledge is high, and sampled only after the synchronized acknowledge"
 
 [[crossing]]
@@ -82,9 +84,20 @@ from = ["rst_core_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets as timed inputs in shift"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave takes an access from apb_psel in its setup or access phase and ends it with apb_pready, so the phase strobe carries nothing that it needs"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register holds more than 24 written bits, so synthesis drops the top byte of the held write data"
+
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "xattn_tile/scan_in[0]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chain stitching are added after synthesis"
+reason = "scan flops and chain stitching are added after synthesis, and the stitching puts the top's part of chain h ahead of tile h, whose scan_in[0] the RTL takes straight from scan_in[h]"
