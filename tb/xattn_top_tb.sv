@@ -769,9 +769,22 @@ module xattn_top_tb;
     if (core) settle_core_reset();
   endtask
 
+  // The tiles' reset is a register of the top, so on the first edges after
+  // power-up each tile still runs from its random state with its reset
+  // released, and its protocol assertions fire on that state. They are off
+  // until the core reset has had eight edges to reach every tile, which is
+  // well inside the first reset pulse.
   task automatic initial_reset();
     forget_core_state();
     core_resetting = 1'b1;
+    $assertoff;
+    fork
+      begin
+        wait_cycles(8);
+        if (rst_core_n !== 1'b0) fail("assertions switched on after the first reset ended");
+        $asserton;
+      end
+    join_none
     #(RESET_MIN_NS + 3.3);
     presetn = 1'b1;
     #(0.7 * core_period_ns);
