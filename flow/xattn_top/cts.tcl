@@ -1,35 +1,57 @@
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM clock pin joins the nearest leaf net of clk_core's own tree, so
-# that the macro is clocked with the registers around it.
+# Each SRAM clock pin gets a buffer of its own, fed from the input of the
+# nearest leaf buffer of the register tree, so that the macro is clocked with
+# the registers around it. Joined to a leaf net itself, the pin took the
+# macro tree's leaves too and was clocked up to 400 ps early or 300 ps late.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} continue
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL" || ![string match *clk_core* [$net getName]]} continue
-  lappend leaves [list $net {*}[$inst getLocation]]
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL" || ![string match *clk_core_regs* [$output_net getName]]} continue
+  lappend leaves [list $inst {*}[$inst getLocation]]
 }
 if {[llength $leaves] == 0} {
-  utl::error FLW 991 "No leaf buffer of clk_core found to clock the SRAMs."
+  utl::error FLW 991 "No leaf buffer of the clk_core register tree found to clock the SRAMs."
 }
+set ram_index 0
 foreach iterm $::top_ram_clock_pins {
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best_net NULL
+  set best_leaf NULL
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf net x y
+    lassign $leaf inst x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_net eq "NULL" || $distance < $best_distance} {
-      set best_net $net
+    if {$best_leaf eq "NULL" || $distance < $best_distance} {
+      set best_leaf $inst
       set best_distance $distance
     }
   }
-  $iterm connect $best_net
-  utl::info FLW 992 "[[$iterm getInst] getName] clock on [$best_net getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its leaf buffer."
+
+  set feed [[$best_leaf findITerm A] getNet]
+  set name clkbuf_ram_$ram_index
+  incr ram_index
+  set buffer [odb::dbInst_create $block [$best_leaf getMaster] $name]
+  set ram_net [odb::dbNet_create $block ${name}_clk_core]
+  $ram_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $ram_net
+  $iterm connect $ram_net
+
+  # Placed just outside the macro's pin edge, then legalized below.
+  set macro_box [[$iterm getInst] getBBox]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMax] + 2000}]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - 2000 - [[$buffer getMaster] getWidth]}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 992 "[[$iterm getInst] getName] clock by $name from [$feed getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its leaf buffer."
 }
+detailed_placement
 
 # BUDGETS ON THE BUILT TREE
 set ::clock_tree_built 1
@@ -42,6 +64,8 @@ set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports scan_en]
 
 estimate_parasitics -placement
+source $::env(TOP_FLOW)/cts_balance.tcl
+
 set before_report $::env(REPORTS_DIR)/4_cts_before_repair.rpt
 report_worst_slack -max -digits 1 > $before_report
 report_tns -digits 1 >> $before_report

@@ -4,7 +4,7 @@ load_design 4_cts.odb 4_cts.sdc
 
 # The stock stage routes again after its power recovery without allowing
 # congestion, and stops on the overflow that this first pass leaves for the
-# detailed router (GRT-0116). This script keeps the stock steps less that one.
+# detailed router (GRT-0116). This script keeps the stock steps but that one.
 source $::env(TOP_FLOW)/groute_pre.tcl
 pin_access
 
@@ -12,6 +12,31 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# REPAIR ON THE GLOBAL ROUTE
+# Placement buffered the long spine nets by estimate, and the routed detours
+# left single repeaters driving 80 fF at 1.5 ns of slew. Slew and capacitance
+# are repaired first, then setup with a bounded number of moves, because one
+# unreachable endpoint can hold the repair for an hour, then hold.
+estimate_parasitics -global_routing
+
+# The flow holds test_mode at 0 by case analysis, and the repair skips a
+# constant net, which left the port driving 16 tiles and the reset bypass at
+# 1.5 ns of slew on the first pass. It is released for the slew repair only.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
 
 # The kit has no antenna rules, so no antenna repair runs here.
 write_guides $::env(RESULTS_DIR)/route.guide

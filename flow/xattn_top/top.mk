@@ -58,15 +58,15 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash
 	cp $< $@
 
 # STAGES AFTER PLACEMENT
-# These read backend.mk for their settings and run on 8 threads.
-TOP_BACKEND_CORES = 8
+# These read backend.mk for their settings and run on 12 threads.
+TOP_BACKEND_CORES = 12
 TOP_BACKEND_ORFS = $(call orfs,xattn_top,$(TOP_VARIANT),$(1),TOP_RTL_DIR=$(TOP_RTL_DIR) TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	TILE_IDEAL_VIEWS=$(TOP_TILE_IDEAL_VIEWS) TILE_GDS=$(TOP_TILE_GDS) DESIGN_CONFIG=$(CURDIR)/flow/xattn_top/backend.mk NUM_CORES=$(TOP_BACKEND_CORES) $(2))
 TOP_BACKEND_KEYS = -- DONT_USE_CELLS=$(DONT_USE_CELLS) NUM_CORES=$(TOP_BACKEND_CORES) FLOW_HOME=$(FLOW_HOME) TILE_VIEWS=$(TOP_TILE_VIEWS)
 
 # CLOCK TREE
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done FORCE
-	@$(STAMP) $@ $< flow/xattn_top/backend.mk flow/xattn_top/cts.mk flow/xattn_top/cts_pre.tcl flow/xattn_top/cts.tcl \
+	@$(STAMP) $@ $< flow/xattn_top/backend.mk flow/xattn_top/cts.mk flow/xattn_top/cts_pre.tcl flow/xattn_top/cts.tcl flow/xattn_top/cts_balance.tcl \
 	  $(TOP_SETTINGS) $(TOP_TILE_VIEWS)/xattn_tile_slow.lib $(TOP_TILE_VIEWS)/xattn_tile_fast.lib $(TOP_BACKEND_KEYS)
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
@@ -82,11 +82,11 @@ $(TOP_STAMPS)/groute.done: $(TOP_STAMPS)/groute.hash
 	cp $< $@
 
 # DETAILED ROUTE
-# The router's first pass takes about half an hour on the top. With 20
-# passes allowed (route.mk), the first had 10,335 markers a fifth of the way
-# through, which put the end of the run hours away, so this pass stops after
-# the first and leaves its markers for sign-off to count.
-TOP_ROUTE_PASSES = 1
+# The router stops after a bounded number of passes, so that a congested
+# route still ends with a database whose markers sign-off can count. On the
+# first pass its first iteration took 86 minutes on 8 threads and left
+# 10,864 markers, 717 of them shorts that LVS then found.
+TOP_ROUTE_PASSES = 4
 
 $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/groute.done FORCE
 	@$(STAMP) $@ $< flow/xattn_top/route.mk $(TOP_BACKEND_KEYS) TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES)
