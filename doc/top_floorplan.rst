@@ -96,13 +96,22 @@ M6. M2 is left out of the count because the cells use it.
 * At 70% use the cut needs 2,850 / 0.7 = 4,071 tracks, so the open strips
   need (4,071 - 1,263) / 35.9 = 78.2 um.
 
-The spine is therefore 84 + 78 = 162 um, set as ``TOP_SPINE``, and
-``make top-cut`` repeats the count and the arithmetic on every floorplan.
-With the 10.26 um south strip and two 99.09 um tile rows, the die is
-1,260.20 x 370.44 um and the ratio is 3.40:1. With the placeholder tile the
-same rule gave a 156 um spine and 3.19:1. A flatter die would put the cut
-above 70%, and a taller one only lengthens the row bus, which has no cycle
-to spare.
+The cut alone therefore asks for 84 + 78 = 162 um. The first full pass was
+built at that height: its die was 1,277.21 x 373.68 um (3.42:1), the
+utilization over the core came to 58.2% against the specification's 52%,
+and global route left 829 overflow beside bank 1.
+
+The spine is now 214 um (``TOP_SPINE``). The core that 52% asks for is
+(13,121 um2 of cells + 23,748 um2 of SRAMs + 240,505 um2 of tile
+footprints) / 0.52 = 533,400 um2, which at the fixed width of 1,277.21 um is
+417.6 um of core height. The 52 um added to the spine gives 425.79 um of die
+with room for the cells that routing adds. The ratio drops to 3.0:1,
+below the specification's 3.5:1, because the width is fixed by eight tiles
+and seven channels of at most 12 um, and with the routed tile (149.3 x 100.7
+um against the plan's 108 x 72) both targets cannot hold at once. We keep the
+utilization target, which the plan also puts ahead of the ratio, and list
+the ratio as a miss. ``make top-cut`` repeats the cut count on every
+floorplan.
 
 Pins
 ----
@@ -201,22 +210,33 @@ Clock tree
 runs its trunk to the centre of the sink region, which is the spine's
 centre, and balances it from there in an H-tree. The tiles and the clock
 gates form the macro tree and the registers the register tree, both under
-the same root. Each tile clock pin carries the routed tile's own insertion
-(about 225 ps at SS, read from its Liberty view), and the builder balances
-the tile pins against the top's registers with that latency included, so
-that the top's flops and the tiles' flops are clocked together.
+the same root. The builder uses BUFx16f and BUFx12f at 100 um spacing and
+clusters of up to 30 sinks within 60 um.
 
-The SRAM clock pins are taken off ``clk_core`` for the build and then each is
-joined to the nearest leaf net of the register tree. Left on the net, the
-builder would hang them on the macro tree beside the tiles, where they would
-be clocked about one tile insertion ahead of the bank registers that they
-feed.
+Each tile clock pin carries the routed tile's own insertion (224 ps at SS,
+read from its Liberty view). The builder's own balance left the top's
+registers about 180 ps after the tiles' flops on the first pass, so
+``cts_balance.tcl`` then gives each tile pin a chain of BUFx12f stages
+(about 15 ps each), sized so that the pin's arrival plus the tile's insertion
+meets the median arrival of the top's registers at SS. It measures again
+after legalization and adds what is still missing. On the second pass's
+placement the pins moved from 548 to 631 ps to within one stage of 646 ps,
+against a register median of 870 ps.
+
+The SRAM clock pins are taken off ``clk_core`` for the build. Afterwards each
+gets a buffer of its own beside its pin, fed from the input of the nearest
+leaf buffer of the register tree. Left on the net, the builder hangs them on
+the macro tree beside the tiles, and on the first pass a leaf net of that
+tree clocked bank 0 about 400 ps ahead of its bank registers. The register
+tree has no leaf near the macros, so the feed wires run 3 to 205 um.
 
 Until the tree is built, the top's clocks are ideal, so synthesis and
 placement time the tile by the placed tile's views, whose arcs also start at
-an ideal clock. From the tree on, the routed tile's views are read. With
-the routed views and ideal top clocks, every tile output looked 225 ps late
-and every tile input 225 ps early, and placement repaired the wrong paths.
+an ideal clock. Those views carry no clock insertion. On the first pass the
+placed view's clock tree path was the delay of the tile's unbuffered clock
+net (1.62 ns), which the top's ideal timing took off every tile output arc,
+so the tile outputs were untimed at placement. From the tree on, the routed
+tile's views are read.
 
 Known limits
 ------------
