@@ -23,3 +23,9 @@ xattn_top_make_base,global route,-383.8,-120498.9,-7.9,3079,,,"clean make run of
 xattn_top_strip_windows,global route,-642.2,-256746.8,,484,,,"strip rows only under the pin channels; figures before the routed repair, which did not finish; DR-14 -208.2 ps"
 xattn_top_scan_setup,global route,-434.8,-218375.7,,563,,,"strip windows and scan_in setup exception; figures before the routed repair, which did not finish; DR-14 -155.5 ps"
 tile_route_slew_margin,final,13.7,0,9.3,0,0,8247,"SLEW_MARGIN 20 at global route, 8 buffers; whole sign-off SIGNOFF PASS"
+xattn_top_pass1_place,placement,-3.7,-15.8,,,,,"tile outputs untimed: the placed tile view's clock tree path (1.62 ns) came off every output arc"
+xattn_top_pass1_cts,clock tree,-172.5,-148700,-88.9,,,,"register leaves 835 to 997 ps, tile pins 443 to 530 ps; capped repair"
+xattn_top_pass1_groute,global route,-575.7,-476800,-72.7,829,,,"no repair at global route; DR-14 -575.7 ps"
+xattn_top_pass1_final,final,-492.6,-628600,-105.7,,10864,13121,"one router pass; utilization 58.2%; sign-off run in xattn_top_pass1_signoff.rst"
+xattn_top_pass2_place,placement,-32.1,-157.5,0.2,,,,"spine 214 um; placed tile views without clock insertion, so tile outputs are timed; collector ready kept off res_valid"
+xattn_top_pass2_cts,clock tree,-163.3,-126068.5,-151.5,,,,"41 delay stages on the tile clock pins (TNS -267 to -152 ns before repair); 714 hold buffers, 7,488 hold endpoints left"

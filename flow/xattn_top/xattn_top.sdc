@@ -108,10 +108,11 @@ if {$mode ne "shift"} {
   # Both reset edges are resynchronized, so no hold check
   set_false_path -hold -from [get_ports {rst_core_n presetn}]
 } else {
-  set_input_delay -clock clk_core -max 5000 [get_ports rst_core_n]
-  set_input_delay -clock clk_core -min 0 [get_ports rst_core_n]
-  set_input_delay -clock pclk -max 5000 [get_ports presetn]
-  set_input_delay -clock pclk -min 0 [get_ports presetn]
+  # Like every other port, the resets count from the mean clock arrival.
+  set_input_delay {*}$core_reference -max 5000 [get_ports rst_core_n]
+  set_input_delay {*}$core_reference -min 0 [get_ports rst_core_n]
+  set_input_delay {*}$apb_reference -max 5000 [get_ports presetn]
+  set_input_delay {*}$apb_reference -min 0 [get_ports presetn]
 }
 
 # APB HANDSHAKE CROSSINGS
