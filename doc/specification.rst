@@ -463,6 +463,14 @@ output round robin, one beat at a time, so beats of heads in different groups
 can interleave, while the beats of one head always leave in order. Each beat
 carries ``out_head`` and the seventh carries ``out_last``.
 
+A lane's ``res_ready`` is a register. Its next value is decided without the
+tile's ``res_valid`` of the same cycle, because that wire crosses up to
+600 um of the spine, so the lane counts every beat that it offers to take as
+taken. A tile that holds ``res_valid`` high, as the tile does from its first
+result beat to its last, drains at one beat per cycle. After a cycle in
+which ready was high and no beat came, ready may be low for one cycle, and
+it is never high while the lane has no room.
+
 APB and clock crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
