@@ -130,9 +130,10 @@ README.
        and M6 tracks. Group buses run in the strip on their own side.
      - Top global route with tile abstracts and macros placed, overflow read
        at the inner-bank cut (runs/).
-     - open: both inner-bank cuts stay below their tracks (M6 1,242 of 2,531
-       at bank 1), but 829 overflow remains beside bank 1 after five rounds
-       (runs/xattn_top_pass1.rst)
+     - open: the first pass left 829 overflow beside bank 1. The second
+       pass's 214 um spine clears it, and its 570 overflow lies on M3 beside
+       tile 2, where the query port wires climb channel 2
+       (runs/xattn_top_pass2.rst)
 
    * - DR-12
      - A tile outline sized at exactly 58% from an estimate lands at 62 to 72%
@@ -152,7 +153,8 @@ README.
        pitch or less over the spine.
      - Sign-off ``ir`` at the top with the locked SRAM power and the tiles'
        own run power.
-     - not run
+     - not run: sign-off's ``ir`` had not reported when the first pass's
+       run was stopped (runs/xattn_top_pass1_signoff.rst)
 
    * - DR-14
      - The request window has no spare cycle, and the farthest bus wire is
@@ -162,9 +164,12 @@ README.
        strips and must meet 722 ps in one cycle.
      - Placed, then flat, timing of the bank read register to tile row
        register path at SS.
-     - open: +4.2 ps placed, -575.7 ps at global route after the clock tree,
-       which clocks the bank registers about 140 ps after the tile's flops
-       (runs/xattn_top_pass1.rst)
+     - open: first pass -419.7 ps in flat timing at SS (+94.2 ps at FF),
+       with the bank registers clocked 185 ps after the tile's flops. The
+       first pass's +4.2 ps placed figure stands, since tile inputs were
+       timed; its outputs were not. Second pass, after balancing the tile
+       clocks: -145 ps before repair at the tree
+       (runs/xattn_top_pass1_signoff.rst, runs/xattn_top_pass2.rst)
 
    * - DR-15
      - A clock trunk from the south edge along the spine leaves about 490 ps
@@ -174,7 +179,10 @@ README.
        The tile's insertion is kept near 150 ps.
      - Flat timing of both levels at SS and FF, skew over the bank-read-to-tile
        and tile-request-to-queue register pairs.
-     - not run (no clock tree yet)
+     - open: first pass's flat timing gives 520.5 ps of clk_core skew at SS
+       and 352.7 ps at FF, DR-15 request path -113.5 ps at SS. The second
+       pass balances each tile clock pin to the median of the top's
+       registers; its flat timing has not run yet
 
    * - DR-16
      - After a reset or K/V clear, a framing rule that drops beats up to the
@@ -200,7 +208,8 @@ README.
        ``pclk`` periods.
      - Top bench runs ``test=reset_core``, ``test=reset_apb`` and
        ``test=reset_both``, and the crossing check of sign-off.
-     - bench passes; the crossing check needs a layout and has not run
+     - bench passes; the crossing check passes on the first pass's layout
+       once the handshake registers go by their netlist names
 
    * - DR-18
      - ``qry_ready`` as a function of ``qry_head`` in the same cycle leaves
