@@ -6,8 +6,8 @@ The whole top configuration was run once on the first pass's database
 every corner, with ``signoff run signoff/xattn_top.toml -j 6``. The run
 was stopped after 66 minutes, when ``drc`` had finished 237 of its 973
 windows. ``routing``, ``drc``, ``ir``, ``clocks``, ``sdc``,
-``constrained``, ``exceptions``, ``levels``, ``goals`` and ``record``
-had not reported by then, so they are not run on this database.
+``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and
+``record`` had not reported by then, so they are not run on this database.
 
 Results
 -------

@@ -13,17 +13,20 @@ collector, the valid/ready streams and the APB registers.
 
 ![Placed top, cell density](runs/xattn_top_placed.png)
 
-The picture is the top's placement density from the run recorded in
-`runs/xattn_top_strip.rst`: two rows of eight tiles (south row R0, north row
-MX) facing the spine, with the 12 SRAM macros standing beside the central
-logic block. The routed tile is pictured in `runs/xattn_tile_routed.png`.
+The picture is the top's placement density on the second pass
+(`runs/xattn_top_pass2.rst`): two rows of eight tiles (south row R0, north
+row MX) facing the spine, with the 12 SRAM macros standing beside the
+central logic block. The routed tile is pictured in
+`runs/xattn_tile_routed.png`.
 
-**Status: first full pass. Not signed off.** The tile is routed to GDS and
-its whole sign-off run ends SIGNOFF PASS. The top is placed within its
-timing target and taken through clock tree, global route and detailed
-routing on a first pass that misses timing after the tree (see below). The
-figures in this file come from commit `8c35583` (the RTL of `ca2aaad`) unless a
-row names another source.
+**Status: not signed off. RTL frozen.** The tile is routed to GDS and its
+whole sign-off run ends SIGNOFF PASS. The top has been taken to GDS once
+(the first pass) and its whole sign-off run recorded, with every failure in
+`signoff/pending`. The second pass, on the frozen RTL with the fixes that
+run called for, is placed within its timing target and has its clock tree
+built; its global route, detailed route, GDS and sign-off run are the next
+work. The first pass ran the flow and RTL of `8063837`, the second pass the
+flow of `e9d18bc` on the frozen RTL of `2733857`; each figure names its run.
 
 ## Targets and measured results
 
@@ -33,26 +36,29 @@ row names another source.
 | back-to-back decoder step | (recorded, DR-4) | 1,216 cycles START to START | top bench `workload` |
 | out of phase, 16 heads 64 cycles apart | irq within 4,411 cycles of head 12's START | 2,241 cycles in the bench; 4,032 in seven of eight pclk phases of a scratch sweep | top bench `phase`, `runs/top_mutants.rst` |
 | late head (shortest APB lag, 45 cycles) | 1,060 for the late head, 1,060 + lag for its group | 1,049 and 1,102 | top bench `late`, `runs/top_late_head.rst` |
-| tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/tile_signoff.rst` (second pass) |
+| tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/tile_signoff.rst` |
 | tile routed timing, extracted | slack not negative at SS and FF | setup +13.7 ps at SS, hold +9.3 ps at FF | sign-off `slack`, tile |
 | tile placed timing at SS | WNS no worse than -55 ps | +10.1 ps | `runs/tile_route.rst` |
 | tile clock insertion | about 150 ps | 222 ps at SS, 138 ps at FF; skew 36.9 ps | sign-off `clocks`, tile |
 | tile utilization | 58% | 57.2% routed, die 149.3 x 100.7 um | sign-off, tile |
 | tile slew at FF | 0.32 ns | 0.295 ns worst | sign-off `electrical`, tile |
-| top placed timing at SS (ideal clocks, placed tile views) | WNS no worse than -55 ps | -3.7 ps, TNS -15.8 ps | `runs/xattn_top_pass1.rst` |
-| bank read register to tile row register (DR-14) | slack not negative | +4.2 ps placed; -575.7 ps at global route after the tree | `runs/xattn_top_pass1.rst` |
-| top timing after the tree | slack not negative | -172.5 ps after capped repair at the tree; -492.6 ps (TNS -628.6 ns, hold -105.7 ps) in the final extracted report | `runs/xattn_top_pass1.rst` |
-| top global route overflow | 0 | 829 | `runs/xattn_top_pass1.rst` |
-| top routed | no router violation | GDS written after one router pass with 10,864 markers left | `runs/xattn_top_pass1.rst` |
-| top cells | sign-off size limit 54,000 (36,000 planned) | 53,775 logic cells, buffers and ties aside | sign-off `size`, top |
-| top utilization | 52% | 57.7% placed (tile footprints 50% of the core) | `check-targets`, `runs/flat_timing_check.rst` |
-| channels between tiles | at most 12 um | 11.61 um | `check-targets` |
-| SLVT share | at most 32% per level | tile 15.8%; top 9.2% placed | `check-targets` |
-| clk_core skew over both levels | 100 ps | not measured on the final views (`make flat-timing` ran only on development inputs); the top's own tree spreads 737 ps | `runs/flat_timing_check.rst`, `runs/xattn_top_pass1.rst` |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.18%; top not run | sign-off `ir` |
+| top placed timing at SS (ideal clocks, placed tile views) | WNS no worse than -55 ps | second pass -32.1 ps, TNS -157.5 ps | `runs/xattn_top_pass2.rst` |
+| top timing after the tree | slack not negative | second pass -163.3 ps, TNS -126.1 ns, hold -151.5 ps after the tree's repair; first pass final -492.6 ps extracted | `runs/xattn_top_pass2.rst`, `runs/xattn_top_pass1_signoff.rst` |
+| bank read register to tile row register (DR-14) | slack not negative | first pass -419.7 ps flat at SS; second pass -145 ps before repair at the tree | `runs/xattn_top_pass1_signoff.rst`, `runs/xattn_top_pass2.rst` |
+| clk_core skew over both levels | 100 ps | first pass 520.5 ps at SS, 352.7 ps at FF (flat timing) | `runs/xattn_top_pass1_signoff.rst` |
+| top global route overflow | 0 | first pass 829 beside bank 1; second pass 570 beside tile 2 before repair | `runs/xattn_top_pass2.rst` |
+| top routed | no router violation | first pass 10,864 markers after one router pass, 717 shorts in LVS | `runs/xattn_top_pass1_signoff.rst` |
+| top whole sign-off | SIGNOFF PASS | first pass: 12 checks pass, 8 fail, 11 not reached when stopped | `runs/xattn_top_pass1_signoff.rst` |
+| top cells | sign-off size limit 54,000 (36,000 planned) | first pass 53,775 logic cells, buffers and ties aside; second pass 57,571 synthesized cells in all | sign-off `size`, top |
+| top utilization | 52% | first pass 58.2%; second pass core sized for 52% (spine 214 um) | `check-targets`, `runs/xattn_top_pass2.rst` |
+| top aspect ratio | about 3.5:1 | first pass 3.42:1; second pass 3.0:1, a miss that the taller spine causes | `doc/top_floorplan.rst` |
+| channels between tiles | at most 12 um | 11.88 um | `check-targets` |
+| SLVT share | at most 32% per level | tile 15.8%; top 9.7% (first pass, routed) | `check-targets` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.18%; top not reached | sign-off `ir` |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile M1-M6, pins on M6; top routed on M2-M7 with an M7-M9 grid | sign-off `routing` |
 | bench coverage | 90% lines and branches | tile passes; top 99.3% lines, 98.7% branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | tile passes; top 26 of 30 and 15 of 20 | sign-off `mutants`, `runs/top_mutants.rst` |
+| top scan shift | every chain shifts | first pass PASS, 17 chains, 6,340 cycles | `make top-scan-shift` |
 
 ## What is closed and what is open
 
@@ -61,12 +67,17 @@ Closed at this commit:
 * Specification, interface and review table (`doc/`), protocol models
   (`make model`), bit-exact model and vector generators.
 * Full RTL of both levels, the tile bench (8 runs, also at 32 lanes) and the
-  top bench (11 runs), all passing.
+  top bench (12 runs), all passing, also from random initial register values.
+* RTL freeze (`runs/rtl_freeze.rst`): the RTL of `2733857` is frozen. The
+  last changes were the ones the first pass's runs called for, in the
+  result collector.
 * The tile: routed to GDS with LEF and Liberty written one corner a session,
   whole sign-off SIGNOFF PASS, scan shift simulation and four-state reset
   check pass.
-* Both levels placed at 1.111 ns within the timing target (tile +10.1 ps,
-  top -3.7 ps).
+* The top's first pass to GDS from committed files, its whole sign-off run in
+  both modes at every corner, and the own checks on it: scan shift passes,
+  flat timing and the target checks fail (`runs/xattn_top_pass1_signoff.rst`).
+  Every failure stands in `signoff/pending`.
 * Own checks, each seen to fail on a bad input: scan shift at both levels
   (`make tile-scan-shift`, `make top-scan-shift`), four-state reset
   (`make x-check`), flat timing of both levels (`make flat-timing`), and
@@ -74,32 +85,33 @@ Closed at this commit:
   no slew limit on clock paths, and `check-targets` fails if one appears.
 * `make signoff` builds both levels from the checkout to GDS and runs both
   sign-off runs and every own check.
-* Top sign-off's function checks at this RTL: lock, design, bench, coverage,
-  mutants and size pass.
+* Top sign-off's function checks at the frozen RTL: lock, design, bench,
+  coverage and mutants pass, in CI too.
 
 Open:
 
-* The top misses timing once its clock tree is built: the register tree's
-  leaves reach 835 to 997 ps against 530 ps at the tile clock pins, so the
-  top's registers are clocked 80 to 240 ps after the tiles' flops, and the
-  bank read register to tile row path (DR-14) misses by hundreds of ps.
-  Global route ends with 829 overflow beside bank 1. See
-  `runs/xattn_top_pass1.rst`.
-* The top's GDS exists from committed files (`make top-gds`), but its
-  routing holds 10,864 router markers after one pass, and no whole sign-off
-  run of the top's layout and timing has been made yet, so its failures are
-  not yet rows in `signoff/pending`. Flat timing, the top scan shift check
-  and the target checks have not run on the final top.
-* The top's 52% utilization is out of reach with the spine that the
-  inner-bank cut asks for; the tile footprints alone take 50% of the core.
+* The top is not signed off. The second pass (taller spine, balanced tile
+  clocks, repair at global route, four router passes) has yet to reach GDS,
+  and its sign-off run, flat timing, scan shift, IR and target checks have
+  not run. Until they do, `signoff/pending` carries the first pass's
+  figures.
+* After the tree, the top still misses setup by 163 ps and hold by 152 ps
+  (second pass, before global route). The worst setup paths are port inputs
+  into clock-gate enables (`qry_valid`, `out_ready`), whose gates are clocked
+  about 230 ps ahead of the mean arrival that the 500 ps port budget counts
+  from, and the crossbar's select copies into the far tiles (DR-14). Most
+  hold misses are scan inputs between flops of different gated branches.
+* The first pass's sign-off run was stopped before `drc`, `routing`, `ir`,
+  `clocks`, `sdc`, `constrained`, `exceptions`, `levels`, `goals`, `faults`
+  and `record` reported; `drc` at the top takes about three hours at 6 jobs.
+* The top's aspect ratio is 3.0:1 against about 3.5:1. With the routed tile
+  the width is fixed, and the 52% utilization needs the taller spine.
 * Control mutants 100 and 109 (arbiter pointers) survive with no test; 92,
   94 and 105 are argued equivalent (`runs/top_mutants.rst`). The bench's
   out-of-phase figure is one sample, and the worst start phase found comes
   within 379 cycles of the bound.
 * The protocol models cover 2 groups of 2 tiles and 2 banks, and differ from
   the RTL's arbiter in the rules listed in the specification.
-* RTL freeze is not declared, because the top's timing after the tree may
-  still call for RTL changes. Coverage already runs in CI at both levels.
 
 `signoff/pending` lists the open sign-off items with their figures.
 
