@@ -241,17 +241,20 @@ tile's views are read.
 Known limits
 ------------
 
-* Utilization counted over the core (cells, SRAMs and tile footprints) is
-  above the specification's 52% with either tile: 55.7% with the placeholder
-  and 57.7% with the tile abstract, whose footprints alone take 50% of
-  the core. Meeting 52% would need a taller spine than the cut asks for,
-  with no routing benefit, so we keep the cut's height and list the miss.
-* With the strip windows the vertical overflow over the tiles is gone. The
-  overflow that is left is horizontal, below and along the top edge of
-  bank 1, on the bank read data and the group buses of groups 0 and 1.
-* Paths that meet at placement miss at global route, among them the bank
-  read register to tile row input (DR-14) and the collector's tile select.
-  The global route step repairs them on the routed parasitics, and that
-  repair has not yet been seen to finish on the top.
-* All figures rest on the tile abstract and on the typical-only fakeram
-  views, so they are estimates.
+* The ratio is 3.0:1 against the specification's 3.5:1, because the core
+  is sized for 52% utilization at a width that eight tiles and seven
+  channels fix (Spine height). After the clock tree the second pass reads
+  51.1%.
+* The overflow beside bank 1 is gone with the taller spine. The global
+  route leaves 570 overflow before repair, 530 of it on M3 over and beside
+  tile 2, where the query stream's port wires climb channel 2 to the spine.
+* The clock gates sit upstream of their registers, so they are clocked
+  about 230 ps ahead of the mean arrival that the port budgets count from.
+  A port input that reaches a gate's enable (``qry_valid``, ``out_ready``)
+  then has too little of its cycle left, and misses by up to 285 ps before
+  repair.
+* The register tree has no leaf near the macros, so the SRAM clock buffers
+  are fed over wires of up to 205 um and clock the SRAMs after the median
+  register.
+* All figures rest on the typical-only fakeram views, so they are
+  estimates.
