@@ -74,3 +74,23 @@ Before repair, the route left 570 overflow (first pass: 829), 530 of it on
 M3 over and beside tile 2, where the query stream's port wires climb
 through channel 2 to the spine. The first pass's overflow beside bank 1 is
 gone.
+
+The first try of the stage's repair was stopped after 1 h 40 min:
+
+* ``repair_design`` took 55 minutes over 97,000 nets. It found 1,016 slew
+  and 13 capacitance violations and inserted 1,363 buffers in 972 nets.
+* The setup repair started at -430.3 ps (``g_tile[15]/row_data[433]``, the
+  group bus of DR-14) and ended at -801.6 ps, TNS -340.5 ns, after it
+  removed 333 buffers::
+
+      [INFO RSZ-0059] Removed 333 buffers.
+      [WARNING RSZ-0062] Unable to repair all setup violations.
+          final | 333 | 1897 | 43 | 8 | 28 | -0.0% | -801.633 | -340490.4 | ...
+
+* The hold repair then found 3,044 endpoints and placed about 20 buffers a
+  minute, with the worst at -68.7 ps after ten minutes.
+
+The stage now repairs setup with ``-skip_buffer_removal`` and leaves hold to
+the tree's repair and a routed ECO. It was started again from the tree's
+database with that change.
+

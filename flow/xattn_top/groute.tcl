@@ -17,7 +17,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Placement buffered the long spine nets by estimate, and the routed detours
 # left single repeaters driving 80 fF at 1.5 ns of slew. Slew and capacitance
 # are repaired first, then setup with a bounded number of moves, because one
-# unreachable endpoint can hold the repair for an hour, then hold.
+# unreachable endpoint can hold the repair for an hour.
 estimate_parasitics -global_routing
 
 # The flow holds test_mode at 0 by case analysis, and the repair skips a
@@ -30,9 +30,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# The setup repair keeps every buffer. With buffer removal, the first try
+# took out 333 repeaters of the long group-bus nets and ended at -801.6 ps
+# from -430.3 ps. Hold is left to the tree's repair and to the routed ECO,
+# because here it placed about 20 buffers a minute against 3,044 endpoints.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -10,6 +10,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # REPAIR ON THE GLOBAL ROUTE
 # groute.tcl repairs slew and capacitance with these margins, then setup
-# with a bounded number of moves, then hold.
+# with a bounded number of moves.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
