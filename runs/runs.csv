@@ -30,3 +30,4 @@ xattn_top_pass1_final,final,-492.6,-628600,-105.7,,10864,13121,"one router pass;
 xattn_top_pass2_place,placement,-32.1,-157.5,0.2,,,,"spine 214 um; placed tile views without clock insertion, so tile outputs are timed; collector ready kept off res_valid"
 xattn_top_pass2_cts,clock tree,-163.3,-126068.5,-151.5,,,,"41 delay stages on the tile clock pins (TNS -267 to -152 ns before repair); 714 hold buffers, 7,488 hold endpoints left"
 xattn_top_pass2_groute_try1,global route,-801.6,-340490.4,-68.7,570,,,"stopped in hold repair after 1 h 40 min; setup repair removed 333 buffers and went from -430.3 to -801.6 ps"
+xattn_top_pass2_groute,global route,-376.1,-238926.0,-114.5,570,,,"setup repair without buffer removal, no hold repair; DR-14 -329.7 ps, DR-15 -33.9 ps; 1,475 congestion markers after repair"

@@ -91,6 +91,25 @@ The first try of the stage's repair was stopped after 1 h 40 min:
   minute, with the worst at -68.7 ps after ten minutes.
 
 The stage now repairs setup with ``-skip_buffer_removal`` and leaves hold to
-the tree's repair and a routed ECO. It was started again from the tree's
-database with that change.
+the tree's repair and a routed ECO. Started again from the tree's database
+with that change, it took 1 h 46 min and ended as follows (its own reports,
+``5_1_grt_timing.rpt`` and ``5_1_grt_boundary.rpt``):
+
+=============================================== ============= =============
+figure                                          first try     second try
+=============================================== ============= =============
+setup WNS after repair                          -801.6 ps     -376.1 ps
+setup TNS after repair                          -340.5 ns     -238.9 ns
+hold WNS                                        -68.7 ps [2]_ -114.5 ps
+DR-14, bank register to tile row input          --            -329.7 ps
+DR-15, tile request to queue                    --            -33.9 ps
+=============================================== ============= =============
+
+.. [2] While its hold repair was still running.
+
+The worst setup path is the group bus into ``g_tile[0]/row_data[78]``. The
+global route had 570 overflow before repair, and the stage's report counts
+1,475 congested cells after it. Detailed routing was not started: its first
+iteration took 86 minutes on the first pass, so the second pass could not
+reach GDS and sign-off in this session.
 

@@ -24,9 +24,9 @@ whole sign-off run ends SIGNOFF PASS. The top has been taken to GDS once
 (the first pass) and its whole sign-off run recorded, with every failure in
 `signoff/pending`. The second pass, on the frozen RTL with the fixes that
 run called for, is placed within its timing target and has its clock tree
-built. Its first try at global route repair made setup worse (-430.3 to
--801.6 ps) and was stopped; the stage now keeps its repeaters, and its global
-route, detailed route, GDS and sign-off run are the next work. The first pass ran the flow and RTL of `8063837`, the second pass the
+built and its global route repaired (-376.1 ps, after a first try whose
+buffer removal made setup worse was stopped). Its detailed route, GDS and
+sign-off run are the next work. The first pass ran the flow and RTL of `8063837`, the second pass the
 flow of `e9d18bc` on the frozen RTL of `2733857`; each figure names its run.
 
 ## Targets and measured results
@@ -48,7 +48,7 @@ flow of `e9d18bc` on the frozen RTL of `2733857`; each figure names its run.
 | bank read register to tile row register (DR-14) | slack not negative | first pass -419.7 ps flat at SS; second pass -145 ps before repair at the tree | `runs/xattn_top_pass1_signoff.rst`, `runs/xattn_top_pass2.rst` |
 | clk_core skew over both levels | 100 ps | first pass 520.5 ps at SS, 352.7 ps at FF (flat timing) | `runs/xattn_top_pass1_signoff.rst` |
 | top global route overflow | 0 | first pass 829 beside bank 1; second pass 570 beside tile 2 before repair | `runs/xattn_top_pass2.rst` |
-| top timing at global route | slack not negative | second pass, first try: -430.3 ps before repair, -801.6 ps after a setup repair that removed 333 repeaters (stopped) | `runs/xattn_top_pass2.rst` |
+| top timing at global route | slack not negative | second pass: -376.1 ps, TNS -238.9 ns, hold -114.5 ps after repair (a first try that removed 333 repeaters ended at -801.6 ps); DR-14 -329.7 ps | `runs/xattn_top_pass2.rst` |
 | top routed | no router violation | first pass 10,864 markers after one router pass, 717 shorts in LVS | `runs/xattn_top_pass1_signoff.rst` |
 | top whole sign-off | SIGNOFF PASS | first pass: 12 checks pass, 8 fail, 11 not reached when stopped | `runs/xattn_top_pass1_signoff.rst` |
 | top cells | sign-off size limit 54,000 (36,000 planned) | first pass 53,775 logic cells, buffers and ties aside; second pass 57,571 synthesized cells in all | sign-off `size`, top |
