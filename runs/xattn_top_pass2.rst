@@ -109,7 +109,71 @@ DR-15, tile request to queue                    --            -33.9 ps
 
 The worst setup path is the group bus into ``g_tile[0]/row_data[78]``. The
 global route had 570 overflow before repair, and the stage's report counts
-1,475 congested cells after it. Detailed routing was not started: its first
-iteration took 86 minutes on the first pass, so the second pass could not
-reach GDS and sign-off in this session.
+1,475 congested cells after it.
 
+Slew at the tile inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch session on the stage's database read the slew at every tile
+input with global-route parasitics. 1,649 tile input pins are over 320 ps,
+the worst at 1.88 ns (``test_mode``) and 1.70 ns (``row_data``). The net of
+the -329.7 ps DR-14 path, from one repeater to ``row_data[199]`` of tiles 8
+and 9, has 287 um of its guides on M2 and 46 um on M3, carries 81.3 fF and
+takes 505 ps to the far pin. The tile's timing view gives its input pins no
+slew limit, so ``repair_design`` saw only the repeater's own output and
+left the net alone. The next pass sets the cells' 320 ps limit on every pin
+in the SDC.
+
+Detailed route
+--------------
+
+The router ran five iterations on 12 threads, as ``TOP_ROUTE_PASSES = 4``
+asks, in 87.5 minutes with a peak of 31 GB::
+
+    [INFO DRT-0199]   Number of violations = 39038.
+    [INFO DRT-0199]   Number of violations = 8674.
+    [INFO DRT-0199]   Number of violations = 7240.
+    [INFO DRT-0199]   Number of violations = 636.
+    [INFO DRT-0199]   Number of violations = 263.
+
+The first pass stopped after one iteration with 10,864 markers. Of the 263
+left now, 231 lie in the south strip between x = 313 and 454 um, among the
+stream ports' pins and their first repeaters, on M2 to M5. The rest are
+24 on M2 in the spine and a few elsewhere. By type there are 118
+end-of-line keep-outs, 57 shorts, 27 metal spacings, 26 end-of-line
+spacings, 22 cut spacings, 12 rechecks and one cut short. A longer route or
+an ECO pass of the router on the routed database is the obvious next step.
+The pins of the south strip are packed too densely for the router's access
+in that span.
+
+Final
+-----
+
+Fill, extraction and the final report took 29 minutes, and the GDS one.
+The stage's own report (each corner reading the SPEF on its own) gives:
+
+=============================================== ============= =============
+figure                                          global route  final
+=============================================== ============= =============
+setup WNS at SS                                 -376.1 ps     -259.5 ps
+setup TNS                                       -238.9 ns     -147.4 ns
+hold WNS at FF                                  -114.5 ps     -73.9 ps
+clk_core latency, rise, min to max              --            467.8 to
+                                                              953.5 ps
+=============================================== ============= =============
+
+The worst path is DR-14, ``g_bank[2].bank_register[222]`` to
+``g_tile[7]/row_data[222]``. The register is an SDFHx1 that drives 24.9 fF
+at 318 ps of slew (190.8 ps from clock to QN), the crossbar's AO221 adds
+193 ps, and nine BUFx6f repeaters add 700 ps. The register is clocked at
+884.6 ps and the tile's pin at 579.4 ps, which with the tile's 224 ps of
+insertion puts the tile's flops 81 ps ahead of the bank register.
+
+The routed layout, M4 to M7 signal wires without the supply grid
+(``make top-picture-routed``):
+
+.. image:: xattn_top_routed.png
+
+Each group bus runs in a narrow band along its tile row, on the spine's
+outer edges, and the centre around the macros carries the crossbar and the
+bank reads.

@@ -142,6 +142,14 @@ top-picture: top-place
 	ODB=$(TOP_RESULTS)/3_place.odb PICTURE=$(CURDIR)/runs/xattn_top_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -gui -exit flow/xattn_top/picture.tcl
 
+# The routed top's signal wires over M4 to M7, reduced to a small PNG
+.PHONY: top-picture-routed
+top-picture-routed: top-gds
+	mkdir -p build/pictures
+	ODB=$(TOP_RESULTS)/6_final.odb PICTURE=$(CURDIR)/build/pictures/xattn_top_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -gui -exit flow/xattn_top/picture_routed.tcl
+	magick build/pictures/xattn_top_routed.png -resize 1280x -colors 64 PNG8:runs/xattn_top_routed.png
+
 # POWER SOURCES
 # Sign-off feeds the top's IR drop run at bump points on the M9 straps,
 # which the grid lays at floorplan, so the list is written from that stage.
