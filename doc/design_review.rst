@@ -130,10 +130,11 @@ README.
        and M6 tracks. Group buses run in the strip on their own side.
      - Top global route with tile abstracts and macros placed, overflow read
        at the inner-bank cut (runs/).
-     - open: the first pass left 829 overflow beside bank 1. The second
-       pass's 214 um spine clears it, and its 570 overflow lies on M3 beside
-       tile 2, where the query port wires climb channel 2
-       (runs/xattn_top_pass2.rst)
+     - passes at the cut: on the second pass 3,403 nets cross the cut at
+       bank 1 on 48% of the M2, 44% of the M4 and 36% of the M6 tracks. The
+       first pass left 829 overflow beside bank 1. The second pass's 570
+       lies on M3 beside tile 2, and the third pass's global route left 39
+       (runs/xattn_top_pass2.rst, runs/xattn_top_pass3_groute.rst)
 
    * - DR-12
      - A tile outline sized at exactly 58% from an estimate lands at 62 to 72%
@@ -153,8 +154,9 @@ README.
        pitch or less over the spine.
      - Sign-off ``ir`` at the top with the locked SRAM power and the tiles'
        own run power.
-     - not run: sign-off's ``ir`` had not reported when the first pass's
-       run was stopped (runs/xattn_top_pass1_signoff.rst)
+     - open: the second pass's sign-off gives 3.29% on VDD and 3.23% on
+       VSS against 2.5%, worst at the spine's north edge near x = 277 um,
+       away from the bump points (runs/xattn_top_pass2_signoff.rst)
 
    * - DR-14
      - The request window has no spare cycle, and the farthest bus wire is
@@ -164,12 +166,11 @@ README.
        strips and must meet 722 ps in one cycle.
      - Placed, then flat, timing of the bank read register to tile row
        register path at SS.
-     - open: first pass -419.7 ps in flat timing at SS (+94.2 ps at FF),
-       with the bank registers clocked 185 ps after the tile's flops. The
-       first pass's +4.2 ps placed figure stands, since tile inputs were
-       timed; its outputs were not. Second pass, after balancing the tile
-       clocks: -145 ps before repair at the tree
-       (runs/xattn_top_pass1_signoff.rst, runs/xattn_top_pass2.rst)
+     - open: flat timing at SS gives -419.7 ps on the first pass and
+       -199.3 ps on the second (+150.1 ps at FF), with 102.4 ps of clock
+       skew on the path. The third pass limits the slew into the tiles and
+       reads -197.7 ps at global route, against -329.7 ps on the second
+       (runs/xattn_top_pass2_signoff.rst, runs/xattn_top_pass3_groute.rst)
 
    * - DR-15
      - A clock trunk from the south edge along the spine leaves about 490 ps
@@ -179,10 +180,11 @@ README.
        The tile's insertion is kept near 150 ps.
      - Flat timing of both levels at SS and FF, skew over the bank-read-to-tile
        and tile-request-to-queue register pairs.
-     - open: first pass's flat timing gives 520.5 ps of clk_core skew at SS
-       and 352.7 ps at FF, DR-15 request path -113.5 ps at SS. The second
-       pass balances each tile clock pin to the median of the top's
-       registers; its flat timing has not run yet
+     - open: flat timing gives 520.5 ps of clk_core skew at SS on the first
+       pass and 179.1 ps (160.0 ps at FF) on the second, which balances each
+       tile clock pin to the median of the top's registers. The DR-15
+       request path went from -113.5 to +68.2 ps at SS
+       (runs/xattn_top_pass2_signoff.rst)
 
    * - DR-16
      - After a reset or K/V clear, a framing rule that drops beats up to the

@@ -31,3 +31,8 @@ xattn_top_pass2_place,placement,-32.1,-157.5,0.2,,,,"spine 214 um; placed tile v
 xattn_top_pass2_cts,clock tree,-163.3,-126068.5,-151.5,,,,"41 delay stages on the tile clock pins (TNS -267 to -152 ns before repair); 714 hold buffers, 7,488 hold endpoints left"
 xattn_top_pass2_groute_try1,global route,-801.6,-340490.4,-68.7,570,,,"stopped in hold repair after 1 h 40 min; setup repair removed 333 buffers and went from -430.3 to -801.6 ps"
 xattn_top_pass2_groute,global route,-376.1,-238926.0,-114.5,570,,,"setup repair without buffer removal, no hold repair; DR-14 -329.7 ps, DR-15 -33.9 ps; 1,475 congestion markers after repair"
+xattn_top_pass2_route,detailed route,,,,,263,,"five router iterations on 12 threads in 87.5 min (39,038 / 8,674 / 7,240 / 636 / 263 markers); 231 in the south strip"
+xattn_top_pass2_final,final,-259.5,-147413.5,-73.9,,263,13565,"flow's extracted report; sign-off run in xattn_top_pass2_signoff.rst; utilization 51.2%"
+xattn_top_pass3_place,placement,-22.8,-234.8,0.5,,,,"SDC sets the cells' 320 ps slew limit on every pin"
+xattn_top_pass3_cts,clock tree,-231.2,-130810.1,-90.8,,,,"worst path K/V write data into bank 3 behind three hold buffers"
+xattn_top_pass3_groute,global route,-210.3,-244168.1,-109.8,39,,,"2,573 buffers in 2,010 nets by the slew repair; DR-14 -197.7 ps, DR-15 -51.5 ps"

@@ -11,23 +11,29 @@ SRAM macros (`fakeram7_256x256` x 8, `fakeram7_256x32` x 4), the group-first
 bank arbiter with broadcast reads, the 4x4 row crossbar, the result
 collector, the valid/ready streams and the APB registers.
 
-![Placed top, cell density](runs/xattn_top_placed.png)
+![Routed top, signal wires on M4 to M7](runs/xattn_top_routed.png)
 
-The picture is the top's placement density on the second pass
-(`runs/xattn_top_pass2.rst`): two rows of eight tiles (south row R0, north
-row MX) facing the spine, with the 12 SRAM macros standing beside the
-central logic block. The routed tile is pictured in
+The picture is the routed top of the second pass, signal wires on M4 to M7
+without the supply grid (`runs/xattn_top_pass2.rst`): two rows of eight
+tiles (south row R0, north row MX) facing the spine, the 12 SRAM macros in
+its centre, and each group bus in a band along its tile row. The placement
+density is in `runs/xattn_top_placed.png` and the routed tile in
 `runs/xattn_tile_routed.png`.
 
 **Status: not signed off. RTL frozen.** The tile is routed to GDS and its
-whole sign-off run ends SIGNOFF PASS. The top has been taken to GDS once
-(the first pass) and its whole sign-off run recorded, with every failure in
-`signoff/pending`. The second pass, on the frozen RTL with the fixes that
-run called for, is placed within its timing target and has its clock tree
-built and its global route repaired (-376.1 ps, after a first try whose
-buffer removal made setup worse was stopped). Its detailed route, GDS and
-sign-off run are the next work. The first pass ran the flow and RTL of `8063837`, the second pass the
-flow of `e9d18bc` on the frozen RTL of `2733857`; each figure names its run.
+whole sign-off run ends SIGNOFF PASS. The top has been taken to GDS twice,
+and the second pass's whole sign-off run, `drc` and `lvs` included, is
+recorded with every failure in `signoff/pending`
+(`runs/xattn_top_pass2_signoff.rst`). It misses setup by 259.5 ps and hold
+by 73.9 ps, and fails `clocks`, `drc`, `ir` and `routing`. A third pass, which limits
+the slew into the tiles, has reached global route at -210.3 ps with 39
+overflow.
+
+Figures name their run. The first pass ran the flow and RTL of `8063837`.
+The second pass ran the flow of `48a5f01` on the frozen RTL of `2733857`
+(its synthesis to tree stamps predate a shift-mode line of the SDC that the
+flow does not read). The third pass's global route ran that flow with the
+SDC slew limit of the commit that records it.
 
 ## Targets and measured results
 
@@ -44,23 +50,25 @@ flow of `e9d18bc` on the frozen RTL of `2733857`; each figure names its run.
 | tile utilization | 58% | 57.2% routed, die 149.3 x 100.7 um | sign-off, tile |
 | tile slew at FF | 0.32 ns | 0.295 ns worst | sign-off `electrical`, tile |
 | top placed timing at SS (ideal clocks, placed tile views) | WNS no worse than -55 ps | second pass -32.1 ps, TNS -157.5 ps | `runs/xattn_top_pass2.rst` |
-| top timing after the tree | slack not negative | second pass -163.3 ps, TNS -126.1 ns, hold -151.5 ps after the tree's repair; first pass final -492.6 ps extracted | `runs/xattn_top_pass2.rst`, `runs/xattn_top_pass1_signoff.rst` |
-| bank read register to tile row register (DR-14) | slack not negative | first pass -419.7 ps flat at SS; second pass -145 ps before repair at the tree | `runs/xattn_top_pass1_signoff.rst`, `runs/xattn_top_pass2.rst` |
-| clk_core skew over both levels | 100 ps | first pass 520.5 ps at SS, 352.7 ps at FF (flat timing) | `runs/xattn_top_pass1_signoff.rst` |
-| top global route overflow | 0 | first pass 829 beside bank 1; second pass 570 beside tile 2 before repair | `runs/xattn_top_pass2.rst` |
-| top timing at global route | slack not negative | second pass: -376.1 ps, TNS -238.9 ns, hold -114.5 ps after repair (a first try that removed 333 repeaters ended at -801.6 ps); DR-14 -329.7 ps | `runs/xattn_top_pass2.rst` |
-| top routed | no router violation | first pass 10,864 markers after one router pass, 717 shorts in LVS | `runs/xattn_top_pass1_signoff.rst` |
-| top whole sign-off | SIGNOFF PASS | first pass: 12 checks pass, 8 fail, 11 not reached when stopped | `runs/xattn_top_pass1_signoff.rst` |
+| top timing, extracted (sign-off `slack`) | slack not negative | second pass: setup -259.5 ps at SS (2,814 endpoints), hold -73.9 ps at FF; first pass -492.6 ps | `runs/xattn_top_pass2_signoff.rst` |
+| top timing after the tree | slack not negative | second pass -163.3 ps, hold -151.5 ps; third pass -231.2 ps, hold -90.8 ps | `runs/xattn_top_pass2.rst`, `runs/xattn_top_pass3_groute.rst` |
+| bank read register to tile row register (DR-14) | slack not negative | flat at SS: first pass -419.7 ps, second pass -199.3 ps; third pass -197.7 ps at global route | `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass3_groute.rst` |
+| tile request to queue register (DR-15) | slack not negative | flat at SS: first pass -113.5 ps, second pass +68.2 ps | `runs/xattn_top_pass2_signoff.rst` |
+| clk_core skew over both levels | 100 ps | flat timing, second pass 179.1 ps at SS, 160.0 ps at FF (first pass 520.5 and 352.7 ps) | `runs/xattn_top_pass2_signoff.rst` |
+| top global route overflow | 0 | first pass 829; second pass 570 beside tile 2; third pass 39 | `runs/xattn_top_pass3_groute.rst` |
+| top timing at global route | slack not negative | second pass -376.1 ps, third pass -210.3 ps after repair | `runs/xattn_top_pass3_groute.rst` |
+| top routed | no router violation | second pass 263 markers after five router iterations (first pass 10,864 after one) | `runs/xattn_top_pass2.rst` |
+| top whole sign-off | SIGNOFF PASS | second pass: 21 checks pass; `routing`, `ir`, `drc`, `clocks` and `record` fail, `lvs`, `slack` and `electrical` are open (`gatesim` failed on a stale pending row and passes alone) | `runs/xattn_top_pass2_signoff.rst` |
 | top cells | sign-off size limit 54,000 (36,000 planned) | first pass 53,775 logic cells, buffers and ties aside; second pass 57,571 synthesized cells in all | sign-off `size`, top |
-| top utilization | 52% | first pass 58.2%; second pass core sized for 52% (spine 214 um) | `check-targets`, `runs/xattn_top_pass2.rst` |
+| top utilization | 52% | second pass 51.2% routed (first pass 58.2%) | `check-targets`, `runs/xattn_top_pass2_signoff.rst` |
 | top aspect ratio | about 3.5:1 | first pass 3.42:1; second pass 3.0:1, a miss that the taller spine causes | `doc/top_floorplan.rst` |
 | channels between tiles | at most 12 um | 11.88 um | `check-targets` |
-| SLVT share | at most 32% per level | tile 15.8%; top 9.7% (first pass, routed) | `check-targets` |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.18%; top not reached | sign-off `ir` |
+| SLVT share | at most 32% per level | tile 15.8%; top 13.4% (second pass, routed) | `check-targets` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.18%; top 3.29% on VDD, 3.23% on VSS (second pass) | sign-off `ir` |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile M1-M6, pins on M6; top routed on M2-M7 with an M7-M9 grid | sign-off `routing` |
 | bench coverage | 90% lines and branches | tile passes; top 99.3% lines, 98.7% branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | tile passes; top 26 of 30 and 15 of 20 | sign-off `mutants`, `runs/top_mutants.rst` |
-| top scan shift | every chain shifts | first pass PASS, 17 chains, 6,340 cycles | `make top-scan-shift` |
+| top scan shift | every chain shifts | second pass PASS, 17 chains, 6,340 cycles | `make top-scan-shift` |
 
 ## What is closed and what is open
 
@@ -76,10 +84,12 @@ Closed at this commit:
 * The tile: routed to GDS with LEF and Liberty written one corner a session,
   whole sign-off SIGNOFF PASS, scan shift simulation and four-state reset
   check pass.
-* The top's first pass to GDS from committed files, its whole sign-off run in
-  both modes at every corner, and the own checks on it: scan shift passes,
-  flat timing and the target checks fail (`runs/xattn_top_pass1_signoff.rst`).
-  Every failure stands in `signoff/pending`.
+* The top taken to GDS from committed files twice. The second pass's whole
+  sign-off run in both modes at every corner reported every check, `drc`
+  and `lvs` included, and the own checks ran on its database: scan shift
+  and the target checks pass, flat timing fails
+  (`runs/xattn_top_pass2_signoff.rst`). Every failure stands in
+  `signoff/pending`.
 * Own checks, each seen to fail on a bad input: scan shift at both levels
   (`make tile-scan-shift`, `make top-scan-shift`), four-state reset
   (`make x-check`), flat timing of both levels (`make flat-timing`), and
@@ -92,20 +102,21 @@ Closed at this commit:
 
 Open:
 
-* The top is not signed off. The second pass (taller spine, balanced tile
-  clocks, repair at global route, four router passes) has yet to reach GDS,
-  and its sign-off run, flat timing, scan shift, IR and target checks have
-  not run. Until they do, `signoff/pending` carries the first pass's
-  figures.
-* After the tree, the top still misses setup by 163 ps and hold by 152 ps
-  (second pass, before global route). The worst setup paths are port inputs
-  into clock-gate enables (`qry_valid`, `out_ready`), whose gates are clocked
-  about 230 ps ahead of the mean arrival that the 500 ps port budget counts
-  from, and the crossbar's select copies into the far tiles (DR-14). Most
-  hold misses are scan inputs between flops of different gated branches.
-* The first pass's sign-off run was stopped before `drc`, `routing`, `ir`,
-  `clocks`, `sdc`, `constrained`, `exceptions`, `levels`, `goals`, `faults`
-  and `record` reported; `drc` at the top takes about three hours at 6 jobs.
+* The top is not signed off. On the second pass it misses setup by
+  259.5 ps at SS, on the group bus into the far tiles (DR-14), and hold by
+  73.9 ps at FF, mostly scan inputs between flops of different gated
+  branches. In shift, the ready outputs follow `rst_core_n` through the
+  reset bypass, a port-to-port path that the 5 ns budgets leave no time
+  for.
+* `clocks` fails on port skew (81.7 ps against 55.6 ps) and clock slew at
+  TT; `drc` on V6 spacing in the SRAM grids' stacked vias and on 40 markers
+  where the router left its own; `ir` at 3.29% against 2.5%. `routing` counts 255 markers (55 shorts)
+  and `lvs` 35 shorts, in the south strip among the stream ports' pins.
+  `electrical` finds 71 pins over the slew limit and three scan ports
+  without a buffer. `record` has no baseline row for the top yet.
+* The third pass (slew limit on every pin, cut pitch for the SRAM grids)
+  has reached global route without the grid change. It needs routing, a
+  routed hold ECO and its own sign-off run.
 * The top's aspect ratio is 3.0:1 against about 3.5:1. With the routed tile
   the width is fixed, and the 52% utilization needs the taller spine.
 * Control mutants 100 and 109 (arbiter pointers) survive with no test; 92,
@@ -136,6 +147,7 @@ placed tile and the synthesized top, and the floorplan and scan check.
 | `make signoff` | both levels from the checkout to GDS, both whole sign-off runs and every own check (hours) |
 | `make tile-scan-shift`, `make top-scan-shift`, `make x-check` | scan shift simulation at each level, four-state reset check |
 | `make flat-timing`, `make check-targets` | flat timing of both levels per corner; utilization, channels, SLVT share |
+| `make top-picture-routed` | the routed top's picture in `runs/` (ImageMagick reduces it) |
 | `make top-power-sources` | bump feed points for the top's IR run (`signoff/xattn_top.sources.toml`) |
 
 Results go to `build/`, which is best made a link to a cache folder outside
@@ -146,4 +158,5 @@ the checkout.
 The project needs the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (read in place), Verilator 5,
-Icarus Verilog 13, Python 3.11 with pytest, and rumur for `make model`.
+Icarus Verilog 13, Python 3.11 with pytest, rumur for `make model`, and
+ImageMagick for the routed picture.
