@@ -33,6 +33,7 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells xattn_tile -halo
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMS
-# The macros' M4 straps join the core M7 straps by stacked vias.
+# The macros' M4 straps join the core M7 straps by stacked vias. Their V6
+# cuts need the same pitch as the core's, or they break V6 spacing.
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram7_256x32} -halo {1 1 1 1}
-add_pdn_connect -grid rams -layers {M4 M7}
+add_pdn_connect -grid rams -layers {M4 M7} -cut_pitch {0.078 0.078}

@@ -43,6 +43,13 @@ set port_driver BUFx4_ASAP7_75t_R
 set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
+# SLEW
+# The tile's timing view has no slew limit on its pins, and on the second
+# pass the global router laid group-bus nets of about 300 um on M2 into tile
+# inputs at 1.5 ns of slew, which repair left alone. The cells' own limit is
+# applied to every pin, so repair buffers those nets too.
+set_max_transition 320 [current_design]
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
