@@ -33,7 +33,7 @@ Figures name their run. The first pass ran the flow and RTL of `8063837`.
 The second pass ran the flow of `48a5f01` on the frozen RTL of `2733857`
 (its synthesis to tree stamps predate a shift-mode line of the SDC that the
 flow does not read). The third pass's global route ran that flow with the
-SDC slew limit of the commit that records it.
+SDC slew limit of `7fe785d`, without that commit's SRAM grid change.
 
 ## Targets and measured results
 
