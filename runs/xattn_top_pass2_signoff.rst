@@ -44,7 +44,7 @@ constrained      PASS   19 of 19
 exceptions       PASS   3 of 3
 sdc              PASS   21 of 21
 drc              FAIL   3 of 13: V6 spacing 14,381 markers in the SRAM
-                        grids' via stacks, and 40 more in 9 rules beside
+                        grids' via stacks, and 39 more in 9 rules beside
                         the router's markers
 power            PASS   4 of 4
 ir               FAIL   0 of 2: 3.29% on VDD, 3.23% on VSS, against 2.5%
@@ -93,7 +93,7 @@ Causes
 * ``drc``: the SRAM grids join the macros' M4 straps to M7 by stacked vias
   with the default cut pitch, so their V6 cuts stand 34 nm apart where the
   rule asks for 45 nm. The core grid already gives its M6 to M7 vias a
-  pitch of 0.078 um. The other 40 markers (M4, M5, V3 to V5 spacing near
+  pitch of 0.078 um. The other 39 markers (M4, M5, V3 to V5 spacing near
   x = 324 um in the south strip, one M7 bend and two M7 spacings) lie where
   the router left its markers.
 * ``ir``: the worst drop is at the spine's north edge near x = 277 um,

@@ -109,7 +109,7 @@ Open:
   reset bypass, a port-to-port path that the 5 ns budgets leave no time
   for.
 * `clocks` fails on port skew (81.7 ps against 55.6 ps) and clock slew at
-  TT; `drc` on V6 spacing in the SRAM grids' stacked vias and on 40 markers
+  TT; `drc` on V6 spacing in the SRAM grids' stacked vias and on 39 markers
   where the router left its own; `ir` at 3.29% against 2.5%. `routing` counts 255 markers (55 shorts)
   and `lvs` 35 shorts, in the south strip among the stream ports' pins.
   `electrical` finds 71 pins over the slew limit and three scan ports
