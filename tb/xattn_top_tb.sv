@@ -58,29 +58,32 @@ module xattn_top_tb;
   int           count_value  [COUNTS];
 
   // DUT PORTS
+  // The inputs that class methods drive are public_flat_rw. Verilator does not see
+  // writes from a class when it schedules logic, and would otherwise update the
+  // logic behind these inputs only at clock edges.
   logic         clk_core = 1'b0;
   logic         pclk = 1'b0;
-  logic         rst_core_n = 1'b0;
-  logic         presetn = 1'b0;
-  logic         kv_valid = 1'b0;
+  logic         rst_core_n /* verilator public_flat_rw */ = 1'b0;
+  logic         presetn /* verilator public_flat_rw */ = 1'b0;
+  logic         kv_valid /* verilator public_flat_rw */ = 1'b0;
   logic         kv_ready;
-  logic         kv_last = 1'b0;
-  logic [255:0] kv_data = '0;
-  logic         qry_valid = 1'b0;
+  logic         kv_last /* verilator public_flat_rw */ = 1'b0;
+  logic [255:0] kv_data /* verilator public_flat_rw */ = '0;
+  logic         qry_valid /* verilator public_flat_rw */ = 1'b0;
   logic         qry_ready;
-  logic         qry_last = 1'b0;
-  logic [3:0]   qry_head = '0;
-  logic [255:0] qry_data = '0;
+  logic         qry_last /* verilator public_flat_rw */ = 1'b0;
+  logic [3:0]   qry_head /* verilator public_flat_rw */ = '0;
+  logic [255:0] qry_data /* verilator public_flat_rw */ = '0;
   logic         out_valid;
   logic         out_ready = 1'b1;
   logic [255:0] out_data;
   logic [3:0]   out_head;
   logic         out_last;
-  logic         apb_psel = 1'b0;
-  logic         apb_penable = 1'b0;
-  logic         apb_pwrite = 1'b0;
-  logic [11:0]  apb_paddr = '0;
-  logic [31:0]  apb_pwdata = '0;
+  logic         apb_psel /* verilator public_flat_rw */ = 1'b0;
+  logic         apb_penable /* verilator public_flat_rw */ = 1'b0;
+  logic         apb_pwrite /* verilator public_flat_rw */ = 1'b0;
+  logic [11:0]  apb_paddr /* verilator public_flat_rw */ = '0;
+  logic [31:0]  apb_pwdata /* verilator public_flat_rw */ = '0;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
@@ -183,32 +186,6 @@ module xattn_top_tb;
   int failures = 0;
   bit finished = 1'b0;
 
-  task automatic finish_bench();
-    if (finished) return;
-    finished = 1'b1;
-    if (failures == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %s: %0d failures", test_name, failures);
-    end
-    $finish;
-  endtask
-
-  task automatic fail(input string what);
-    if (finished || failures >= 8) return;
-    failures++;
-    $display("BENCH FAIL %s cycle %0d (%0.3f ns): %s", test_name, core_cycle, $realtime, what);
-    if (failures >= 8) finish_bench();
-  endtask
-
-  task automatic note(input string what);
-    if (!finished) $display("[%0d] %s", core_cycle, what);
-  endtask
-
-  task automatic figure(input string name, input longint value);
-    if (!finished) $display("FIGURE %s %0d", name, value);
-  endtask
-
   // BENCH STATE
   int     expected_job      [HEADS];           // job whose result is due, or -1
   bit     tentative         [HEADS];           // START outcome not known yet
@@ -238,588 +215,22 @@ module xattn_top_tb;
   int     apb_setups;                          // setup phases driven so far
   longint apb_setup_cycle;
 
-  function automatic int job_index(input int rowset, input int count, input int pair);
-    int count_select;
-    count_select = -1;
-    for (int i = 0; i < COUNTS; i++) begin
-      if (count_value[i] == count) count_select = i;
-    end
-    if (count_select < 0 || pair < 0) return -1;
-    return ((rowset * COUNTS) + count_select) * PAIRS + pair;
-  endfunction
-
-  task automatic clear_expectations();
-    for (int h = 0; h < HEADS; h++) begin
-      expected_job[h] = -1;
-      tentative[h] = 1'b0;
-      beat_index[h] = 0;
-    end
-    scan_active = 1'b0;
-    irq_armed = 1'b0;
-    kv_scan_violation = -1;
-  endtask
-
-  task automatic forget_core_state();
-    clear_expectations();
-    for (int h = 0; h < HEADS; h++) begin
-      pair_sent[h] = -1;
-      head_config[h] = ZERO_CONFIG;
-    end
-    rows_held = 0;
-    rowset_held = 0;
-  endtask
-
-  // CASE LOADING
-  task automatic check_word(input string file, input logic [255:0] word, input logic [255:0] expected);
-    if (word !== expected) begin
-      $display("BENCH FAIL %s: %s is missing, short or stale; run model/gen_top_cases.py", test_name, file);
-      failures++;
-      finish_bench();
-    end
-  endtask
-
-  task automatic load_cases();
-    $readmemh("tests/cases/top_tables.hex", table_words);
-    $readmemh("tests/cases/top_rows.hex", row_words);
-    $readmemh("tests/cases/top_queries.hex", query_words);
-    $readmemh("tests/cases/top_results.hex", result_words);
-    check_word("top_tables.hex", {224'd0, table_words[TABLE_WORDS]}, {224'd0, 8'hA5, 24'(TABLE_WORDS)});
-    check_word("top_rows.hex", row_words[ROW_WORDS], {8'hA5, 216'd0, 32'(ROW_WORDS)});
-    check_word("top_queries.hex", query_words[QUERY_WORDS], {8'hA5, 216'd0, 32'(QUERY_WORDS)});
-    check_word("top_results.hex", result_words[RESULT_WORDS], {8'hA5, 216'd0, 32'(RESULT_WORDS)});
-    for (int i = 0; i < CONFIGS; i++) config_value[i] = table_words[i];
-    for (int i = 0; i < PAIRS; i++) begin
-      pair_query[i] = int'(table_words[CONFIGS + i][7:0]);
-      pair_config[i] = int'(table_words[CONFIGS + i][15:8]);
-    end
-    for (int i = 0; i < COUNTS; i++) count_value[i] = int'(table_words[CONFIGS + PAIRS + i][10:0]);
-  endtask
-
-  // CORE-SIDE MONITOR
-  // The first two edges are not judged, because a netlist starts from random flop
-  // values and its synchronous resets act only on an edge.
-  always @(posedge clk_core) begin
-    if (!rst_core_n && core_cycle >= 2) begin
-      if (kv_valid && kv_ready) fail("kv beat taken while rst_core_n is low");
-      if (qry_valid && qry_ready) fail("query beat taken while rst_core_n is low");
-      if (out_valid) fail("out_valid high while rst_core_n is low");
-    end else if (!core_resetting) begin
-      if ($isunknown({kv_ready, qry_ready, out_valid, irq})) fail("unknown value on kv_ready, qry_ready, out_valid or irq");
-      if (out_valid && $isunknown({out_head, out_last})) fail("unknown value on out_head or out_last");
-    end
-
-    if (rst_core_n && out_valid && out_ready) check_result_beat();
-
-    if (scan_active && kv_ready && kv_scan_violation < 0) kv_scan_violation = core_cycle;
-
-    if (rst_core_n && !core_resetting) begin
-      if (irq && !irq_previous) irq_rose();
-      if (!irq && irq_previous && !irq_clear_allowed) fail("irq fell without a START or an IRQ_STATUS write");
-      irq_previous = irq;
-    end else begin
-      irq_previous = 1'b0;
-    end
-  end
-
-  task automatic irq_rose();
-    irq_rises++;
-    irq_rise_cycle = core_cycle;
-    if (!irq_armed) fail("irq rose with no scan started");
-    irq_armed = 1'b0;
-    if (kv_scan_violation >= 0 && kv_scan_violation < core_cycle - 2) begin
-      fail($sformatf("kv_ready high at cycle %0d while a head was scanning", kv_scan_violation));
-    end
-    kv_scan_violation = -1;
-    scan_active = 1'b0;
-  endtask
-
-  task automatic check_result_beat();
-    int            head;
-    int            job;
-    logic [255:0]  expected;
-    head = int'(out_head);
-    job = expected_job[head];
-    if (job < 0) begin
-      fail($sformatf("result beat for head %0d, which has no result due (lost START, replay or duplicate)", head));
-      return;
-    end
-    if (tentative[head]) result_seen[head] = 1'b1;
-    expected = result_words[job * OUT_BEATS + beat_index[head]];
-    if (out_data !== expected) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (out_data[64 * lane +: 64] !== expected[64 * lane +: 64]) begin
-          fail($sformatf("head %0d beat %0d tile beat %0d (job %0d): seen %016h, expected %016h",
-                         head, beat_index[head], 4 * beat_index[head] + lane, job,
-                         out_data[64 * lane +: 64], expected[64 * lane +: 64]));
-        end
-      end
-    end
-    if (out_last !== (beat_index[head] == OUT_BEATS - 1)) begin
-      fail($sformatf("head %0d beat %0d: out_last is %b", head, beat_index[head], out_last));
-    end
-    if (beat_index[head] == 0) first_beat_cycle[head] = core_cycle;
-    beat_index[head]++;
-    if (beat_index[head] == OUT_BEATS) begin
-      beat_index[head] = 0;
-      total_results++;
-      expected_job[head] = -1;
-    end
-  endtask
-
-  // qry_ready is a register, so it may only move at a clk_core edge, or when the
-  // core reset is asserted asynchronously.
   realtime last_core_edge;
-
-  always @(posedge clk_core) last_core_edge = $realtime;
-
-  always @(qry_ready) begin
-    if ($realtime > 1.0 && rst_core_n && $realtime != last_core_edge) begin
-      fail($sformatf("qry_ready changed between clk_core edges (%0.3f ns, last edge %0.3f ns)", $realtime, last_core_edge));
-    end
-  end
-
-  // APB-SIDE MONITOR
-  always @(posedge pclk) begin
-    if (presetn && apb_psel && apb_penable) begin
-      if ($isunknown(apb_pready)) fail("unknown apb_pready in an access phase");
-      if (apb_pready && $isunknown(apb_pslverr)) fail("unknown apb_pslverr on a completed access");
-      if (apb_pready && !apb_pwrite && !apb_pslverr && $isunknown(apb_prdata)) fail("unknown apb_prdata on a read");
-    end
-  end
-
-  // OUTPUT BACK-PRESSURE
-  int out_ready_mode = 0;                      // 0 high, 1 random, 2 low
-
-  always @(posedge clk_core) begin
-    #(core_drive_ns);
-    case (out_ready_mode)
-      0:       out_ready = 1'b1;
-      1:       out_ready = ($urandom_range(0, 3) != 0);
-      default: out_ready = 1'b0;
-    endcase
-  end
-
-  // APB MASTER
-  // The master is reset by presetn like any APB master, so an access that presetn
-  // cuts off is dropped and reported as aborted. A caller that is already at the
-  // drive point after a pclk edge, as after another access, starts its setup at once.
   realtime last_pclk_edge;
-
-  always @(posedge pclk) last_pclk_edge = $realtime;
-
-  function automatic bit at_apb_drive_point();
-    return $realtime - last_pclk_edge > 0.999 * APB_DRIVE_NS && $realtime - last_pclk_edge < 1.001 * APB_DRIVE_NS;
-  endfunction
-
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output int response);
-    int waited;
-    bit access_seen;
-    rdata = '0;
-    response = RESP_ABORTED;
-    if (!at_apb_drive_point() || apb_busy || !presetn) begin
-      @(posedge pclk);
-      while (!presetn || apb_busy) @(posedge pclk);
-      #(APB_DRIVE_NS);
-    end
-    apb_busy = 1'b1;
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = wdata;
-    apb_setups++;
-    apb_setup_cycle = core_cycle;
-    @(posedge pclk or negedge presetn);
-    if (presetn) begin
-      #(APB_DRIVE_NS);
-      apb_penable = 1'b1;
-      waited = 0;
-      access_seen = 1'b0;
-      forever begin
-        @(posedge pclk or negedge presetn);
-        if (!presetn) break;
-        if (!access_seen) begin
-          access_seen = 1'b1;
-          if (write && address == ADDR_START) start_access_cycle = core_cycle;
-        end
-        if (apb_pready) begin
-          rdata = apb_prdata;
-          response = apb_pslverr ? RESP_ERROR : RESP_OKAY;
-          break;
-        end
-        waited++;
-        if (waited > APB_TIMEOUT) begin
-          fail($sformatf("APB access to %03h never completed", address));
-          break;
-        end
-      end
-    end
-    if (presetn) #(APB_DRIVE_NS);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_busy = 1'b0;
-  endtask
-
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, input int expected);
-    logic [31:0] rdata;
-    int          response;
-    apb_access(1'b1, address, wdata, rdata, response);
-    if (response != expected) begin
-      fail($sformatf("write %08h to %03h: response %0d, expected %0d", wdata, address, response, expected));
-    end
-  endtask
-
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
-    int response;
-    apb_access(1'b0, address, '0, rdata, response);
-    if (response != RESP_OKAY) fail($sformatf("read of %03h: response %0d", address, response));
-  endtask
-
-  // The pclk half learns of a core reset release through its own synchronizer, so
-  // for a few pclk cycles after the release every access still ends with PSLVERR.
-  // ID is read until it answers, since a read has no effect.
-  task automatic wait_apb_ready(input string what);
-    logic [31:0] rdata;
-    int          response;
-    for (int i = 0; i < 8; i++) begin
-      apb_access(1'b0, ADDR_ID, '0, rdata, response);
-      if (response == RESP_OKAY) begin
-        if (rdata !== ID_VALUE) fail($sformatf("%s: ID reads %08h", what, rdata));
-        return;
-      end
-    end
-    fail($sformatf("%s: APB still answers PSLVERR after 8 reads", what));
-  endtask
-
-  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected, input string what);
-    logic [31:0] rdata;
-    apb_read(address, rdata);
-    if ((rdata & mask) !== (expected & mask)) begin
-      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, rdata, expected, mask));
-    end
-  endtask
-
-  task automatic expect_status(input int rows, input string what);
-    expect_register(ADDR_STATUS, 32'h0001_07FF, 32'(rows), what);
-  endtask
-
-  task automatic wait_head_state(input int head, input logic [1:0] state, input int tries, input string what);
-    logic [31:0] rdata;
-    for (int i = 0; i < tries; i++) begin
-      apb_read(ADDR_HEAD_STATE, rdata);
-      if (rdata[2 * head +: 2] == state) return;
-    end
-    fail($sformatf("%s: head %0d state %0d, expected %0d", what, head, rdata[2 * head +: 2], state));
-  endtask
-
-  task automatic write_config(input int head, input int config_index);
-    apb_write(ADDR_HEAD_CONFIG + 12'(4 * head), config_value[config_index], RESP_OKAY);
-    head_config[head] = config_index;
-  endtask
-
-  // STREAM DRIVERS
-  // A beat that directly follows another is driven at once. Any other beat waits
-  // for the falling edge, because a caller that wakes on a rising edge cannot tell
-  // whether the flops have sampled yet.
   realtime kv_free_time = -1;
   realtime qry_free_time = -1;
+  int      out_ready_mode = 0;                 // 0 high, 1 random, 2 low
 
-  task automatic kv_beat(input logic [255:0] data, input bit last, output bit taken);
-    taken = 1'b0;
-    if ($realtime != kv_free_time) @(negedge clk_core);
-    kv_valid = 1'b1;
-    kv_data = data;
-    kv_last = last;
-    forever begin
-      @(posedge clk_core);
-      if (kv_ready && rst_core_n) begin
-        taken = 1'b1;
-        break;
-      end
-      if (stream_abort) break;
-    end
-    #(core_drive_ns);
-    kv_valid = 1'b0;
-    kv_free_time = $realtime;
-  endtask
-
-  function automatic logic [255:0] row_beat(input int rowset, input int row, input int beat);
-    return row_words[(rowset * SET_ROWS + row) * 3 + beat];
-  endfunction
-
-  task automatic kv_row(input int rowset, input int row, output bit taken);
-    bit beat_taken;
-    taken = 1'b1;
-    for (int beat = 0; beat < 3; beat++) begin
-      kv_beat(row_beat(rowset, row, beat), beat == 2, beat_taken);
-      if (!beat_taken) begin
-        taken = 1'b0;
-        return;
-      end
-    end
-  endtask
-
-  task automatic kv_load(input int rowset, input int first, input int count);
-    bit taken;
-    for (int row = first; row < first + count; row++) begin
-      kv_row(rowset, row, taken);
-      if (!taken) begin
-        fail($sformatf("row %0d was not taken", row));
-        return;
-      end
-    end
-    rows_held = first + count;
-    rowset_held = rowset;
-  endtask
-
-  task automatic qry_beat(input int head, input logic [255:0] data, input bit last, output bit taken);
-    taken = 1'b0;
-    if ($realtime != qry_free_time) @(negedge clk_core);
-    qry_valid = 1'b1;
-    qry_head = 4'(head);
-    qry_data = data;
-    qry_last = last;
-    forever begin
-      @(posedge clk_core);
-      if (qry_ready && rst_core_n) begin
-        taken = 1'b1;
-        break;
-      end
-      if (stream_abort) break;
-    end
-    #(core_drive_ns);
-    qry_valid = 1'b0;
-    qry_free_time = $realtime;
-  endtask
-
-  // The head is sampled on the first beat only, so the second beat carries another
-  // head number when asked to.
-  task automatic qry_send(input int head, input int query, input bit scramble_head, output bit taken);
-    qry_beat(head, query_words[2 * query], 1'b0, taken);
-    if (!taken) return;
-    qry_beat(scramble_head ? (head + 7) % HEADS : head, query_words[2 * query + 1], 1'b1, taken);
-  endtask
-
-  task automatic load_query(input int head, input int pair);
-    bit taken;
-    if (head_config[head] != pair_config[pair]) write_config(head, pair_config[pair]);
-    qry_send(head, pair_query[pair], 1'b0, taken);
-    if (!taken) fail($sformatf("query for head %0d was not taken", head));
-    pair_sent[head] = pair;
-  endtask
-
-  // START
-  // The result is armed before the access, because with few rows it can arrive
-  // before the response has crossed back to pclk.
   localparam int START_OK      = 0;
   localparam int START_REFUSED = 1;
   localparam int START_SWEPT   = 2;            // a reset may cut the access off
 
-  task automatic start_heads(input logic [15:0] mask, input int expect_kind, output int response);
-    logic [31:0] rdata;
-    int          rises_before;
-    int          resets_before;
-    for (int h = 0; h < HEADS; h++) begin
-      if (mask[h] && expect_kind != START_REFUSED) begin
-        if (expected_job[h] >= 0) fail($sformatf("bench: head %0d started with a result still due", h));
-        expected_job[h] = job_index(rowset_held, rows_held, pair_sent[h]);
-        if (expected_job[h] < 0) fail($sformatf("bench: no case for head %0d with %0d rows", h, rows_held));
-        tentative[h] = 1'b1;
-        result_seen[h] = 1'b0;
-      end
-    end
-    rises_before = irq_rises;
-    resets_before = core_resets;
-    if (expect_kind != START_REFUSED) irq_armed = 1'b1;
-    irq_clear_allowed = 1'b1;
-    apb_access(1'b1, ADDR_START, {16'd0, mask}, rdata, response);
-    irq_clear_allowed = 1'b0;
-    if (core_resets != resets_before) return;
+  // RESET SWEEP STATE
+  bit traffic_stop;
+  int swept_responses [3];                     // OKAY, PSLVERR, cut off
+  int config_responses [3];
 
-    if (response == RESP_OKAY && expect_kind != START_REFUSED) begin
-      for (int h = 0; h < HEADS; h++) if (mask[h]) tentative[h] = 1'b0;
-      if (irq_rises == rises_before) begin
-        scan_active = 1'b1;
-        if (irq) fail("irq still high after an accepted START");
-      end
-    end else if (response == RESP_ERROR && expect_kind == START_REFUSED) begin
-      if (!scan_active) irq_armed = 1'b0;
-    end else if (expect_kind != START_SWEPT) begin
-      fail($sformatf("START %04h: response %0d, expected %0s", mask, response,
-                     expect_kind == START_OK ? "OKAY" : "PSLVERR"));
-    end
-  endtask
-
-  // Settles a swept START. Cut off by a core reset, its effect is gone, but a
-  // PSLVERR must not follow a result. Otherwise PSLVERR means no effect, and a START
-  // that presetn cut off shows its effect in HEAD_STATE.
-  task automatic settle_start(input logic [15:0] mask, input int response, input bit core_was_reset);
-    logic [31:0] states;
-    bit          taken;
-    if (core_was_reset) begin
-      for (int h = 0; h < HEADS; h++) begin
-        if (mask[h] && result_seen[h] && response == RESP_ERROR) begin
-          fail($sformatf("START refused with PSLVERR, but head %0d delivered a result", h));
-        end
-      end
-      return;
-    end
-    if (response == RESP_OKAY) return;
-    apb_read(ADDR_HEAD_STATE, states);
-    taken = 1'b0;
-    for (int h = 0; h < HEADS; h++) begin
-      if (mask[h] && states[2 * h +: 2] != HEAD_LOADED) taken = 1'b1;
-      if (mask[h] && result_seen[h]) taken = 1'b1;
-    end
-    if (response == RESP_ERROR && taken) fail("START refused with PSLVERR, but its heads left the loaded state");
-    for (int h = 0; h < HEADS; h++) begin
-      if (mask[h]) begin
-        tentative[h] = 1'b0;
-        if (!taken) expected_job[h] = -1;
-      end
-    end
-    if (!taken && !scan_active) irq_armed = 1'b0;
-    if (response == RESP_ABORTED) note($sformatf("START cut off by presetn %0s", taken ? "had taken effect" : "had no effect"));
-  endtask
-
-  // WAITS
-  task automatic wait_cycles(input int cycles);
-    repeat (cycles) @(posedge clk_core);
-  endtask
-
-  task automatic wait_irq(input int bound, input string what);
-    longint from_cycle;
-    from_cycle = core_cycle;
-    while (scan_active || irq_armed) begin
-      @(posedge clk_core);
-      if (core_cycle - from_cycle > bound) begin
-        fail($sformatf("%s: irq did not rise within %0d cycles", what, bound));
-        irq_armed = 1'b0;
-        scan_active = 1'b0;
-        return;
-      end
-    end
-  endtask
-
-  task automatic wait_results(input int bound, input string what);
-    longint from_cycle;
-    bit     due;
-    from_cycle = core_cycle;
-    forever begin
-      due = 1'b0;
-      for (int h = 0; h < HEADS; h++) if (expected_job[h] >= 0) due = 1'b1;
-      if (!due) return;
-      @(posedge clk_core);
-      if (core_cycle - from_cycle > bound) begin
-        for (int h = 0; h < HEADS; h++) begin
-          if (expected_job[h] >= 0) begin
-            fail($sformatf("%s: head %0d result lost (%0d of %0d beats within %0d cycles)",
-                           what, h, beat_index[h], OUT_BEATS, bound));
-            expected_job[h] = -1;
-          end
-        end
-        return;
-      end
-    end
-  endtask
-
-  task automatic acknowledge_irq();
-    irq_clear_allowed = 1'b1;
-    apb_write(ADDR_IRQ_STATUS, 32'h1, RESP_OKAY);
-    irq_clear_allowed = 1'b0;
-    if (irq) fail("irq still high after IRQ_STATUS was cleared");
-  endtask
-
-  // RESETS
-  task automatic assert_resets(input bit core, input bit apb);
-    if (core) begin
-      rst_core_n = 1'b0;
-      core_resets++;
-      core_resetting = 1'b1;
-      stream_abort = 1'b1;
-      kv_valid = 1'b0;
-      qry_valid = 1'b0;
-      forget_core_state();
-    end
-    if (apb) presetn = 1'b0;
-  endtask
-
-  task automatic release_resets(input bit core, input bit apb);
-    if (core) rst_core_n = 1'b1;
-    if (apb) presetn = 1'b1;
-  endtask
-
-  // Core expectations stay off for a few edges after the release, because the
-  // release crosses a synchronizer and the tiles' registered reset.
-  task automatic settle_core_reset();
-    stream_abort = 1'b0;
-    fork
-      begin
-        wait_cycles(8);
-        core_resetting = 1'b0;
-      end
-    join_none
-  endtask
-
-  task automatic pulse_resets(input bit core, input bit apb);
-    assert_resets(core, apb);
-    #(RESET_MIN_NS);
-    release_resets(core, apb);
-    if (core) settle_core_reset();
-  endtask
-
-  // The tiles' reset is a register of the top, so on the first edges after
-  // power-up each tile still runs from its random state with its reset
-  // released, and its protocol assertions fire on that state. They are off
-  // until the core reset has had eight edges to reach every tile, which is
-  // well inside the first reset pulse.
-  task automatic initial_reset();
-    forget_core_state();
-    core_resetting = 1'b1;
-    $assertoff;
-    fork
-      begin
-        wait_cycles(8);
-        if (rst_core_n !== 1'b0) fail("assertions switched on after the first reset ended");
-        $asserton;
-      end
-    join_none
-    #(RESET_MIN_NS + 3.3);
-    presetn = 1'b1;
-    #(0.7 * core_period_ns);
-    rst_core_n = 1'b1;
-    settle_core_reset();
-    wait_cycles(10);
-    wait_apb_ready("after power-on reset");
-    expect_status(0, "after reset");
-    expect_register(ADDR_HEAD_STATE, 32'hFFFF_FFFF, 32'h0, "HEAD_STATE after reset");
-    expect_register(ADDR_IRQ_STATUS, 32'h1, 32'h0, "IRQ_STATUS after reset");
-    expect_register(ADDR_ERROR, 32'h3, 32'h0, "ERROR after reset");
-    if (kv_ready !== 1'b1) fail("kv_ready low after reset with no row held");
-    if (qry_ready !== 1'b1) fail("qry_ready low after reset");
-    if (irq !== 1'b0) fail("irq high after reset");
-  endtask
-
-  // STEP HELPERS
-  task automatic load_queries(input logic [15:0] mask, input int pair_base);
-    for (int h = 0; h < HEADS; h++) begin
-      if (mask[h]) load_query(h, (pair_base + h) % RANDOM_PAIRS);
-    end
-  endtask
-
-  task automatic run_step(input logic [15:0] mask, input int pair_base, input int scan_bound, input string what);
-    int response;
-    load_queries(mask, pair_base);
-    start_heads(mask, START_OK, response);
-    wait_irq(scan_bound, what);
-    wait_results(DRAIN_LIMIT + 200, what);
-  endtask
-
-  // ARBITRATION REFERENCE
-  // A cycle model of the rules under Arbitration, the plan one cycle ahead
-  // included, fed with the STARTs and queries of the arbitration run. Cycle k
-  // is the arbitration cycle that ends at the edge at which core_cycle reads k.
+  // ARBITRATION REFERENCE STATE
   localparam int NEAR_ROWS   = 64;
   localparam int SLOTS       = 8;              // ring of requests, above the window
   localparam int ROW_TO_BEAT = 18;             // row N-1 at the tile to its first output beat, idle lane
@@ -859,1212 +270,1818 @@ module xattn_top_tb;
   int     model_bus_head      [GROUPS];        // head whose row the bus carried, or -1
   bit [GROUPS-1:0] model_insert [longint];     // groups that carry a query or start beat, by cycle
 
-  task automatic model_reset();
-    model_insert.delete();
-    for (int h = 0; h < HEADS; h++) begin
-      model_count[h] = 0;
-      model_loaded[h] = 0;
-      model_first[h] = 0;
-      model_issued[h] = 0;
-      model_served[h] = 0;
-      model_arrived[h] = 0;
-      model_last_row[h] = -1;
-      for (int s = 0; s < SLOTS; s++) begin
-        model_request_edge[h][s] = 0;
-        model_row_edge[h][s] = 0;
+  // CORE-SIDE MONITOR
+  // The first two edges are not judged, because a netlist starts from random flop
+  // values and its synchronous resets act only on an edge.
+  always @(posedge clk_core) begin
+    if (!rst_core_n && core_cycle >= 2) begin
+      if (kv_valid && kv_ready) steps::fail("kv beat taken while rst_core_n is low");
+      if (qry_valid && qry_ready) steps::fail("query beat taken while rst_core_n is low");
+      if (out_valid) steps::fail("out_valid high while rst_core_n is low");
+    end else if (!core_resetting) begin
+      if ($isunknown({kv_ready, qry_ready, out_valid, irq})) steps::fail("unknown value on kv_ready, qry_ready, out_valid or irq");
+      if (out_valid && $isunknown({out_head, out_last})) steps::fail("unknown value on out_head or out_last");
+    end
+
+    if (rst_core_n && out_valid && out_ready) steps::check_result_beat();
+
+    if (scan_active && kv_ready && kv_scan_violation < 0) kv_scan_violation = core_cycle;
+
+    if (rst_core_n && !core_resetting) begin
+      if (irq && !irq_previous) steps::irq_rose();
+      if (!irq && irq_previous && !irq_clear_allowed) steps::fail("irq fell without a START or an IRQ_STATUS write");
+      irq_previous = irq;
+    end else begin
+      irq_previous = 1'b0;
+    end
+  end
+
+  // qry_ready is a register, so it may only move at a clk_core edge, or when the
+  // core reset is asserted asynchronously.
+  always @(posedge clk_core) last_core_edge = $realtime;
+
+  always @(qry_ready) begin
+    if ($realtime > 1.0 && rst_core_n && $realtime != last_core_edge) begin
+      steps::fail($sformatf("qry_ready changed between clk_core edges (%0.3f ns, last edge %0.3f ns)", $realtime, last_core_edge));
+    end
+  end
+
+  // APB-SIDE MONITOR
+  always @(posedge pclk) begin
+    if (presetn && apb_psel && apb_penable) begin
+      if ($isunknown(apb_pready)) steps::fail("unknown apb_pready in an access phase");
+      if (apb_pready && $isunknown(apb_pslverr)) steps::fail("unknown apb_pslverr on a completed access");
+      if (apb_pready && !apb_pwrite && !apb_pslverr && $isunknown(apb_prdata)) steps::fail("unknown apb_prdata on a read");
+    end
+  end
+
+  // OUTPUT BACK-PRESSURE
+  always @(posedge clk_core) begin
+    #(core_drive_ns);
+    case (out_ready_mode)
+      0:       out_ready = 1'b1;
+      1:       out_ready = ($urandom_range(0, 3) != 0);
+      default: out_ready = 1'b0;
+    endcase
+  end
+
+  // EDGE TIMES
+  always @(posedge pclk) last_pclk_edge = $realtime;
+
+  // ARBITRATION REFERENCE
+  always @(posedge clk_core) begin
+    if (model_on) steps::model_step(core_cycle);
+  end
+
+  // PROCEDURES
+  // Every task and function is a static method of one class, because Verilator
+  // inlines module tasks at every call. The test sequence then becomes a single
+  // C++ function that is far too large for gcc to compile in reasonable time.
+  class steps;
+
+    // REPORTS
+    static task finish_bench();
+      if (finished) return;
+      finished = 1'b1;
+      if (failures == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %s: %0d failures", test_name, failures);
       end
-      model_took[h] = 1'b0;
-      model_plan_ok[h] = 1'b0;
-      model_stay_ok[h] = 1'b0;
-      model_stay_row[h] = 0;
-      model_advance_ok[h] = 1'b0;
-      model_advance_row[h] = 0;
-    end
-    for (int g = 0; g < GROUPS; g++) begin
-      model_plan_offer[g] = -1;
-      model_plan_bank[g] = 0;
-      model_plan_took[g] = 1'b0;
-      for (int b = 0; b < BANKS; b++) model_plan_candidate[g][b] = -1;
-      model_group_pointer[g] = 0;
-      model_free_pointer[g] = 0;
-      model_last_offer[g] = 0;
-      model_bus_head[g] = -1;
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      model_bank_pointer[b] = 0;
-      model_rotations[b] = 0;
-    end
-  endtask
+      $finish;
+    endtask
 
-  task automatic model_block(input longint cycle, input int group);
-    model_insert[cycle] = (model_insert.exists(cycle) ? model_insert[cycle] : '0) | GROUPS'(1 << group);
-  endtask
+    static task fail(input string what);
+      if (finished || failures >= 8) return;
+      failures++;
+      $display("BENCH FAIL %s cycle %0d (%0.3f ns): %s", test_name, core_cycle, $realtime, what);
+      if (failures >= 8) finish_bench();
+    endtask
 
-  task automatic model_start(input logic [15:0] mask, input longint execute_edge);
-    for (int h = 0; h < HEADS; h++) begin
-      if (mask[h]) begin
-        model_count[h] = rows_held;
-        model_loaded[h] = execute_edge + 3;
-        model_first[h] = execute_edge + 6;
+    static task note(input string what);
+      if (!finished) $display("[%0d] %s", core_cycle, what);
+    endtask
+
+    static task figure(input string name, input longint value);
+      if (!finished) $display("FIGURE %s %0d", name, value);
+    endtask
+
+    // EXPECTATIONS
+    static function int job_index(input int rowset, input int count, input int pair);
+      int count_select;
+      count_select = -1;
+      for (int i = 0; i < COUNTS; i++) begin
+        if (count_value[i] == count) count_select = i;
+      end
+      if (count_select < 0 || pair < 0) return -1;
+      return ((rowset * COUNTS) + count_select) * PAIRS + pair;
+    endfunction
+
+    static task clear_expectations();
+      for (int h = 0; h < HEADS; h++) begin
+        expected_job[h] = -1;
+        tentative[h] = 1'b0;
+        beat_index[h] = 0;
+      end
+      scan_active = 1'b0;
+      irq_armed = 1'b0;
+      kv_scan_violation = -1;
+    endtask
+
+    static task forget_core_state();
+      clear_expectations();
+      for (int h = 0; h < HEADS; h++) begin
+        pair_sent[h] = -1;
+        head_config[h] = ZERO_CONFIG;
+      end
+      rows_held = 0;
+      rowset_held = 0;
+    endtask
+
+    // CASE LOADING
+    static task check_word(input string file, input logic [255:0] word, input logic [255:0] expected);
+      if (word !== expected) begin
+        $display("BENCH FAIL %s: %s is missing, short or stale; run model/gen_top_cases.py", test_name, file);
+        failures++;
+        finish_bench();
+      end
+    endtask
+
+    static task load_cases();
+      $readmemh("tests/cases/top_tables.hex", table_words);
+      $readmemh("tests/cases/top_rows.hex", row_words);
+      $readmemh("tests/cases/top_queries.hex", query_words);
+      $readmemh("tests/cases/top_results.hex", result_words);
+      check_word("top_tables.hex", {224'd0, table_words[TABLE_WORDS]}, {224'd0, 8'hA5, 24'(TABLE_WORDS)});
+      check_word("top_rows.hex", row_words[ROW_WORDS], {8'hA5, 216'd0, 32'(ROW_WORDS)});
+      check_word("top_queries.hex", query_words[QUERY_WORDS], {8'hA5, 216'd0, 32'(QUERY_WORDS)});
+      check_word("top_results.hex", result_words[RESULT_WORDS], {8'hA5, 216'd0, 32'(RESULT_WORDS)});
+      for (int i = 0; i < CONFIGS; i++) config_value[i] = table_words[i];
+      for (int i = 0; i < PAIRS; i++) begin
+        pair_query[i] = int'(table_words[CONFIGS + i][7:0]);
+        pair_config[i] = int'(table_words[CONFIGS + i][15:8]);
+      end
+      for (int i = 0; i < COUNTS; i++) count_value[i] = int'(table_words[CONFIGS + PAIRS + i][10:0]);
+    endtask
+
+    // CORE-SIDE CHECKS
+    static task irq_rose();
+      irq_rises++;
+      irq_rise_cycle = core_cycle;
+      if (!irq_armed) fail("irq rose with no scan started");
+      irq_armed = 1'b0;
+      if (kv_scan_violation >= 0 && kv_scan_violation < core_cycle - 2) begin
+        fail($sformatf("kv_ready high at cycle %0d while a head was scanning", kv_scan_violation));
+      end
+      kv_scan_violation = -1;
+      scan_active = 1'b0;
+    endtask
+
+    static task check_result_beat();
+      int            head;
+      int            job;
+      logic [255:0]  expected;
+      head = int'(out_head);
+      job = expected_job[head];
+      if (job < 0) begin
+        fail($sformatf("result beat for head %0d, which has no result due (lost START, replay or duplicate)", head));
+        return;
+      end
+      if (tentative[head]) result_seen[head] = 1'b1;
+      expected = result_words[job * OUT_BEATS + beat_index[head]];
+      if (out_data !== expected) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (out_data[64 * lane +: 64] !== expected[64 * lane +: 64]) begin
+            fail($sformatf("head %0d beat %0d tile beat %0d (job %0d): seen %016h, expected %016h",
+                           head, beat_index[head], 4 * beat_index[head] + lane, job,
+                           out_data[64 * lane +: 64], expected[64 * lane +: 64]));
+          end
+        end
+      end
+      if (out_last !== (beat_index[head] == OUT_BEATS - 1)) begin
+        fail($sformatf("head %0d beat %0d: out_last is %b", head, beat_index[head], out_last));
+      end
+      if (beat_index[head] == 0) first_beat_cycle[head] = core_cycle;
+      beat_index[head]++;
+      if (beat_index[head] == OUT_BEATS) begin
+        beat_index[head] = 0;
+        total_results++;
+        expected_job[head] = -1;
+      end
+    endtask
+
+    // APB MASTER
+    // The master is reset by presetn like any APB master, so an access that presetn
+    // cuts off is dropped and reported as aborted. A caller that is already at the
+    // drive point after a pclk edge, as after another access, starts its setup at once.
+    static function bit at_apb_drive_point();
+      return $realtime - last_pclk_edge > 0.999 * APB_DRIVE_NS && $realtime - last_pclk_edge < 1.001 * APB_DRIVE_NS;
+    endfunction
+
+    static task apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output int response);
+      int waited;
+      bit access_seen;
+      rdata = '0;
+      response = RESP_ABORTED;
+      if (!at_apb_drive_point() || apb_busy || !presetn) begin
+        @(posedge pclk);
+        while (!presetn || apb_busy) @(posedge pclk);
+        #(APB_DRIVE_NS);
+      end
+      apb_busy = 1'b1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = address;
+      apb_pwdata = wdata;
+      apb_setups++;
+      apb_setup_cycle = core_cycle;
+      @(posedge pclk or negedge presetn);
+      if (presetn) begin
+        #(APB_DRIVE_NS);
+        apb_penable = 1'b1;
+        waited = 0;
+        access_seen = 1'b0;
+        forever begin
+          @(posedge pclk or negedge presetn);
+          if (!presetn) break;
+          if (!access_seen) begin
+            access_seen = 1'b1;
+            if (write && address == ADDR_START) start_access_cycle = core_cycle;
+          end
+          if (apb_pready) begin
+            rdata = apb_prdata;
+            response = apb_pslverr ? RESP_ERROR : RESP_OKAY;
+            break;
+          end
+          waited++;
+          if (waited > APB_TIMEOUT) begin
+            fail($sformatf("APB access to %03h never completed", address));
+            break;
+          end
+        end
+      end
+      if (presetn) #(APB_DRIVE_NS);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_busy = 1'b0;
+    endtask
+
+    static task apb_write(input logic [11:0] address, input logic [31:0] wdata, input int expected);
+      logic [31:0] rdata;
+      int          response;
+      apb_access(1'b1, address, wdata, rdata, response);
+      if (response != expected) begin
+        fail($sformatf("write %08h to %03h: response %0d, expected %0d", wdata, address, response, expected));
+      end
+    endtask
+
+    static task apb_read(input logic [11:0] address, output logic [31:0] rdata);
+      int response;
+      apb_access(1'b0, address, '0, rdata, response);
+      if (response != RESP_OKAY) fail($sformatf("read of %03h: response %0d", address, response));
+    endtask
+
+    // The pclk half learns of a core reset release through its own synchronizer, so
+    // for a few pclk cycles after the release every access still ends with PSLVERR.
+    // ID is read until it answers, since a read has no effect.
+    static task wait_apb_ready(input string what);
+      logic [31:0] rdata;
+      int          response;
+      for (int i = 0; i < 8; i++) begin
+        apb_access(1'b0, ADDR_ID, '0, rdata, response);
+        if (response == RESP_OKAY) begin
+          if (rdata !== ID_VALUE) fail($sformatf("%s: ID reads %08h", what, rdata));
+          return;
+        end
+      end
+      fail($sformatf("%s: APB still answers PSLVERR after 8 reads", what));
+    endtask
+
+    static task expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected, input string what);
+      logic [31:0] rdata;
+      apb_read(address, rdata);
+      if ((rdata & mask) !== (expected & mask)) begin
+        fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, rdata, expected, mask));
+      end
+    endtask
+
+    static task expect_status(input int rows, input string what);
+      expect_register(ADDR_STATUS, 32'h0001_07FF, 32'(rows), what);
+    endtask
+
+    static task wait_head_state(input int head, input logic [1:0] state, input int tries, input string what);
+      logic [31:0] rdata;
+      for (int i = 0; i < tries; i++) begin
+        apb_read(ADDR_HEAD_STATE, rdata);
+        if (rdata[2 * head +: 2] == state) return;
+      end
+      fail($sformatf("%s: head %0d state %0d, expected %0d", what, head, rdata[2 * head +: 2], state));
+    endtask
+
+    static task write_config(input int head, input int config_index);
+      apb_write(ADDR_HEAD_CONFIG + 12'(4 * head), config_value[config_index], RESP_OKAY);
+      head_config[head] = config_index;
+    endtask
+
+    // STREAM DRIVERS
+    // A beat that directly follows another is driven at once. Any other beat waits
+    // for the falling edge, because a caller that wakes on a rising edge cannot tell
+    // whether the flops have sampled yet.
+    static task kv_beat(input logic [255:0] data, input bit last, output bit taken);
+      taken = 1'b0;
+      if ($realtime != kv_free_time) @(negedge clk_core);
+      kv_valid = 1'b1;
+      kv_data = data;
+      kv_last = last;
+      forever begin
+        @(posedge clk_core);
+        if (kv_ready && rst_core_n) begin
+          taken = 1'b1;
+          break;
+        end
+        if (stream_abort) break;
+      end
+      #(core_drive_ns);
+      kv_valid = 1'b0;
+      kv_free_time = $realtime;
+    endtask
+
+    static function logic [255:0] row_beat(input int rowset, input int row, input int beat);
+      return row_words[(rowset * SET_ROWS + row) * 3 + beat];
+    endfunction
+
+    static task kv_row(input int rowset, input int row, output bit taken);
+      bit beat_taken;
+      taken = 1'b1;
+      for (int beat = 0; beat < 3; beat++) begin
+        kv_beat(row_beat(rowset, row, beat), beat == 2, beat_taken);
+        if (!beat_taken) begin
+          taken = 1'b0;
+          return;
+        end
+      end
+    endtask
+
+    static task kv_load(input int rowset, input int first, input int count);
+      bit taken;
+      for (int row = first; row < first + count; row++) begin
+        kv_row(rowset, row, taken);
+        if (!taken) begin
+          fail($sformatf("row %0d was not taken", row));
+          return;
+        end
+      end
+      rows_held = first + count;
+      rowset_held = rowset;
+    endtask
+
+    static task qry_beat(input int head, input logic [255:0] data, input bit last, output bit taken);
+      taken = 1'b0;
+      if ($realtime != qry_free_time) @(negedge clk_core);
+      qry_valid = 1'b1;
+      qry_head = 4'(head);
+      qry_data = data;
+      qry_last = last;
+      forever begin
+        @(posedge clk_core);
+        if (qry_ready && rst_core_n) begin
+          taken = 1'b1;
+          break;
+        end
+        if (stream_abort) break;
+      end
+      #(core_drive_ns);
+      qry_valid = 1'b0;
+      qry_free_time = $realtime;
+    endtask
+
+    // The head is sampled on the first beat only, so the second beat carries another
+    // head number when asked to.
+    static task qry_send(input int head, input int query, input bit scramble_head, output bit taken);
+      qry_beat(head, query_words[2 * query], 1'b0, taken);
+      if (!taken) return;
+      qry_beat(scramble_head ? (head + 7) % HEADS : head, query_words[2 * query + 1], 1'b1, taken);
+    endtask
+
+    static task load_query(input int head, input int pair);
+      bit taken;
+      if (head_config[head] != pair_config[pair]) write_config(head, pair_config[pair]);
+      qry_send(head, pair_query[pair], 1'b0, taken);
+      if (!taken) fail($sformatf("query for head %0d was not taken", head));
+      pair_sent[head] = pair;
+    endtask
+
+    // START
+    // The result is armed before the access, because with few rows it can arrive
+    // before the response has crossed back to pclk.
+    static task start_heads(input logic [15:0] mask, input int expect_kind, output int response);
+      logic [31:0] rdata;
+      int          rises_before;
+      int          resets_before;
+      for (int h = 0; h < HEADS; h++) begin
+        if (mask[h] && expect_kind != START_REFUSED) begin
+          if (expected_job[h] >= 0) fail($sformatf("bench: head %0d started with a result still due", h));
+          expected_job[h] = job_index(rowset_held, rows_held, pair_sent[h]);
+          if (expected_job[h] < 0) fail($sformatf("bench: no case for head %0d with %0d rows", h, rows_held));
+          tentative[h] = 1'b1;
+          result_seen[h] = 1'b0;
+        end
+      end
+      rises_before = irq_rises;
+      resets_before = core_resets;
+      if (expect_kind != START_REFUSED) irq_armed = 1'b1;
+      irq_clear_allowed = 1'b1;
+      apb_access(1'b1, ADDR_START, {16'd0, mask}, rdata, response);
+      irq_clear_allowed = 1'b0;
+      if (core_resets != resets_before) return;
+
+      if (response == RESP_OKAY && expect_kind != START_REFUSED) begin
+        for (int h = 0; h < HEADS; h++) if (mask[h]) tentative[h] = 1'b0;
+        if (irq_rises == rises_before) begin
+          scan_active = 1'b1;
+          if (irq) fail("irq still high after an accepted START");
+        end
+      end else if (response == RESP_ERROR && expect_kind == START_REFUSED) begin
+        if (!scan_active) irq_armed = 1'b0;
+      end else if (expect_kind != START_SWEPT) begin
+        fail($sformatf("START %04h: response %0d, expected %0s", mask, response,
+                       expect_kind == START_OK ? "OKAY" : "PSLVERR"));
+      end
+    endtask
+
+    // Settles a swept START. Cut off by a core reset, its effect is gone, but a
+    // PSLVERR must not follow a result. Otherwise PSLVERR means no effect, and a START
+    // that presetn cut off shows its effect in HEAD_STATE.
+    static task settle_start(input logic [15:0] mask, input int response, input bit core_was_reset);
+      logic [31:0] states;
+      bit          taken;
+      if (core_was_reset) begin
+        for (int h = 0; h < HEADS; h++) begin
+          if (mask[h] && result_seen[h] && response == RESP_ERROR) begin
+            fail($sformatf("START refused with PSLVERR, but head %0d delivered a result", h));
+          end
+        end
+        return;
+      end
+      if (response == RESP_OKAY) return;
+      apb_read(ADDR_HEAD_STATE, states);
+      taken = 1'b0;
+      for (int h = 0; h < HEADS; h++) begin
+        if (mask[h] && states[2 * h +: 2] != HEAD_LOADED) taken = 1'b1;
+        if (mask[h] && result_seen[h]) taken = 1'b1;
+      end
+      if (response == RESP_ERROR && taken) fail("START refused with PSLVERR, but its heads left the loaded state");
+      for (int h = 0; h < HEADS; h++) begin
+        if (mask[h]) begin
+          tentative[h] = 1'b0;
+          if (!taken) expected_job[h] = -1;
+        end
+      end
+      if (!taken && !scan_active) irq_armed = 1'b0;
+      if (response == RESP_ABORTED) note($sformatf("START cut off by presetn %0s", taken ? "had taken effect" : "had no effect"));
+    endtask
+
+    // WAITS
+    static task wait_cycles(input int cycles);
+      repeat (cycles) @(posedge clk_core);
+    endtask
+
+    static task wait_irq(input int bound, input string what);
+      longint from_cycle;
+      from_cycle = core_cycle;
+      while (scan_active || irq_armed) begin
+        @(posedge clk_core);
+        if (core_cycle - from_cycle > bound) begin
+          fail($sformatf("%s: irq did not rise within %0d cycles", what, bound));
+          irq_armed = 1'b0;
+          scan_active = 1'b0;
+          return;
+        end
+      end
+    endtask
+
+    static task wait_results(input int bound, input string what);
+      longint from_cycle;
+      bit     due;
+      from_cycle = core_cycle;
+      forever begin
+        due = 1'b0;
+        for (int h = 0; h < HEADS; h++) if (expected_job[h] >= 0) due = 1'b1;
+        if (!due) return;
+        @(posedge clk_core);
+        if (core_cycle - from_cycle > bound) begin
+          for (int h = 0; h < HEADS; h++) begin
+            if (expected_job[h] >= 0) begin
+              fail($sformatf("%s: head %0d result lost (%0d of %0d beats within %0d cycles)",
+                             what, h, beat_index[h], OUT_BEATS, bound));
+              expected_job[h] = -1;
+            end
+          end
+          return;
+        end
+      end
+    endtask
+
+    static task acknowledge_irq();
+      irq_clear_allowed = 1'b1;
+      apb_write(ADDR_IRQ_STATUS, 32'h1, RESP_OKAY);
+      irq_clear_allowed = 1'b0;
+      if (irq) fail("irq still high after IRQ_STATUS was cleared");
+    endtask
+
+    // RESETS
+    static task assert_resets(input bit core, input bit apb);
+      if (core) begin
+        rst_core_n = 1'b0;
+        core_resets++;
+        core_resetting = 1'b1;
+        stream_abort = 1'b1;
+        kv_valid = 1'b0;
+        qry_valid = 1'b0;
+        forget_core_state();
+      end
+      if (apb) presetn = 1'b0;
+    endtask
+
+    static task release_resets(input bit core, input bit apb);
+      if (core) rst_core_n = 1'b1;
+      if (apb) presetn = 1'b1;
+    endtask
+
+    // Core expectations stay off for a few edges after the release, because the
+    // release crosses a synchronizer and the tiles' registered reset.
+    static task settle_core_reset();
+      stream_abort = 1'b0;
+      fork
+        begin
+          wait_cycles(8);
+          core_resetting = 1'b0;
+        end
+      join_none
+    endtask
+
+    static task pulse_resets(input bit core, input bit apb);
+      assert_resets(core, apb);
+      #(RESET_MIN_NS);
+      release_resets(core, apb);
+      if (core) settle_core_reset();
+    endtask
+
+    // STEP HELPERS
+    static task load_queries(input logic [15:0] mask, input int pair_base);
+      for (int h = 0; h < HEADS; h++) begin
+        if (mask[h]) load_query(h, (pair_base + h) % RANDOM_PAIRS);
+      end
+    endtask
+
+    static task run_step(input logic [15:0] mask, input int pair_base, input int scan_bound, input string what);
+      int response;
+      load_queries(mask, pair_base);
+      start_heads(mask, START_OK, response);
+      wait_irq(scan_bound, what);
+      wait_results(DRAIN_LIMIT + 200, what);
+    endtask
+
+    // ARBITRATION REFERENCE
+    // A cycle model of the rules under Arbitration, the plan one cycle ahead
+    // included, fed with the STARTs and queries of the arbitration run. Cycle k
+    // is the arbitration cycle that ends at the edge at which core_cycle reads k.
+    static task model_reset();
+      model_insert.delete();
+      for (int h = 0; h < HEADS; h++) begin
+        model_count[h] = 0;
+        model_loaded[h] = 0;
+        model_first[h] = 0;
         model_issued[h] = 0;
         model_served[h] = 0;
         model_arrived[h] = 0;
         model_last_row[h] = -1;
-        model_block(execute_edge + 2, h / 4);
+        for (int s = 0; s < SLOTS; s++) begin
+          model_request_edge[h][s] = 0;
+          model_row_edge[h][s] = 0;
+        end
+        model_took[h] = 1'b0;
+        model_plan_ok[h] = 1'b0;
+        model_stay_ok[h] = 1'b0;
+        model_stay_row[h] = 0;
+        model_advance_ok[h] = 1'b0;
+        model_advance_row[h] = 0;
       end
-    end
-  endtask
-
-  task automatic model_query(input int head, input longint complete_edge, input bit start_executing);
-    model_block(complete_edge + (start_executing ? 3 : 2), head / 4);
-  endtask
-
-  always @(posedge clk_core) begin
-    if (model_on) model_step(core_cycle);
-  end
-
-  // Lowest row of the masked heads of a group, ties to the lowest head.
-  function automatic int lowest_head(input int group, input bit mask [HEADS], input int rows [HEADS], input int bank);
-    int pick;
-    pick = -1;
-    for (int h = 4 * group; h < 4 * group + 4; h++) begin
-      if (mask[h] && (bank < 0 || rows[h] % BANKS == bank) && (pick < 0 || rows[h] < rows[pick])) pick = h;
-    end
-    return pick;
-  endfunction
-
-  task automatic model_step(input longint cycle);
-    bit [GROUPS-1:0] blocked;
-    int   pushed       [HEADS];
-    bit   head_valid   [HEADS];
-    bit   next_valid   [HEADS];
-    bit   expected     [HEADS];
-    int   row          [HEADS];
-    bit   live         [HEADS];
-    bit   eligible     [HEADS];
-    bit   served       [HEADS];
-    bit   advance      [HEADS];
-    bit   mask         [HEADS];
-    int   plan_row     [HEADS];
-    int   offer_head   [GROUPS];
-    int   offer_row    [GROUPS];
-    bit   confirmed    [GROUPS];
-    bit   granted      [GROUPS];
-    bit   first_take   [GROUPS];
-    int   free_bank    [GROUPS];
-    int   bus_head     [GROUPS];
-    int   bus_row      [GROUPS];
-    bit   busy         [BANKS];
-    bit   near         [BANKS];
-    int   winner       [BANKS];
-    int   bank;
-    int   low;
-    int   high;
-    int   head;
-    bit   lost;
-
-    // REQUESTS AND ROWS AT THIS EDGE
-    for (int h = 0; h < HEADS; h++) begin
-      pushed[h] = model_served[h];
-      while (pushed[h] < model_issued[h] && model_request_edge[h][pushed[h] % SLOTS] <= cycle - 2) pushed[h]++;
-      if (model_issued[h] < model_count[h]
-          && (cycle == model_first[h] || (cycle > model_first[h] && model_issued[h] - model_arrived[h] < WINDOW))) begin
-        model_request_edge[h][model_issued[h] % SLOTS] = cycle;
-        model_issued[h]++;
-      end
-      while (model_arrived[h] < model_served[h] && model_row_edge[h][model_arrived[h] % SLOTS] == cycle) model_arrived[h]++;
-    end
-
-    // QUEUES AND PLANNED HEADS
-    blocked = model_insert.exists(cycle) ? model_insert[cycle] : '0;
-    model_insert.delete(cycle);
-    for (int h = 0; h < HEADS; h++) begin
-      head_valid[h] = model_served[h] < pushed[h];
-      next_valid[h] = model_served[h] + 1 < pushed[h];
-      expected[h]   = model_count[h] > 0 && cycle >= model_loaded[h] && pushed[h] < model_count[h];
-      row[h]        = model_took[h] ? model_advance_row[h] : model_stay_row[h];
-      live[h]       = head_valid[h] && (model_took[h] ? model_advance_ok[h] : model_stay_ok[h]) && row[h] == model_served[h];
-      eligible[h]   = model_plan_ok[h] && !blocked[h / 4];
-      served[h]     = 1'b0;
-    end
-
-    // FIRST PASS
-    for (int g = 0; g < GROUPS; g++) begin
-      offer_head[g] = blocked[g] ? -1 : model_plan_offer[g];
-      offer_row[g]  = offer_head[g] < 0 ? 0 : row[offer_head[g]];
-      confirmed[g]  = offer_head[g] >= 0 && model_plan_took[g] == model_took[offer_head[g]];
-      granted[g]    = 1'b0;
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      busy[b] = 1'b0;
-      near[b] = 1'b1;
-      winner[b] = -1;
       for (int g = 0; g < GROUPS; g++) begin
-        if (offer_head[g] >= 0 && model_plan_bank[g] == b) begin
-          for (int other = 0; other < g; other++) begin
-            if (offer_head[other] >= 0 && model_plan_bank[other] == b
-                && (model_last_offer[g] - model_last_offer[other] > NEAR_ROWS
-                    || model_last_offer[other] - model_last_offer[g] > NEAR_ROWS)) near[b] = 1'b0;
-          end
-          if (winner[b] < 0 || model_last_offer[g] < model_last_offer[winner[b]]) winner[b] = g;
-          busy[b] = 1'b1;
-        end
+        model_plan_offer[g] = -1;
+        model_plan_bank[g] = 0;
+        model_plan_took[g] = 1'b0;
+        for (int b = 0; b < BANKS; b++) model_plan_candidate[g][b] = -1;
+        model_group_pointer[g] = 0;
+        model_free_pointer[g] = 0;
+        model_last_offer[g] = 0;
+        model_bus_head[g] = -1;
       end
-      if (busy[b] && !near[b]) begin
-        for (int step = 1; step <= 4; step++) begin
-          head = (model_bank_pointer[b] + step) % GROUPS;
-          if (offer_head[head] >= 0 && model_plan_bank[head] == b) begin
-            winner[b] = head;
-            break;
-          end
-        end
-        model_rotations[b]++;
+      for (int b = 0; b < BANKS; b++) begin
+        model_bank_pointer[b] = 0;
+        model_rotations[b] = 0;
       end
-      if (busy[b]) granted[winner[b]] = 1'b1;
-    end
-    for (int g = 0; g < GROUPS; g++) begin
-      first_take[g] = 1'b0;
-      for (int other = 0; other < GROUPS; other++) begin
-        if (granted[other] && offer_head[g] >= 0 && offer_head[other] >= 0 && offer_row[g] == offer_row[other]) first_take[g] = 1'b1;
-      end
-      first_take[g] = first_take[g] && confirmed[g];
-      bus_head[g] = first_take[g] ? offer_head[g] : -1;
-      bus_row[g] = offer_row[g];
-    end
+    endtask
 
-    // SECOND PASS
-    for (int g = 0; g < GROUPS; g++) begin
-      free_bank[g] = -1;
-      if (!first_take[g] && !blocked[g]) begin
-        for (int step = 1; step <= 4 && free_bank[g] < 0; step++) begin
-          bank = (model_free_pointer[g] + step) % BANKS;
-          if (model_plan_candidate[g][bank] >= 0 && !busy[bank]) free_bank[g] = bank;
-        end
-      end
-    end
-    for (int g = 0; g < GROUPS; g++) begin
-      if (free_bank[g] >= 0) begin
-        lost = 1'b0;
-        for (int other = 0; other < g; other++) if (free_bank[other] == free_bank[g]) lost = 1'b1;
-        if (!lost) begin
-          bus_head[g] = model_plan_candidate[g][free_bank[g]];
-          bus_row[g] = row[bus_head[g]];
-          model_free_pointer[g] = free_bank[g];
-        end
-      end
-    end
+    static task model_block(input longint cycle, input int group);
+      model_insert[cycle] = (model_insert.exists(cycle) ? model_insert[cycle] : '0) | GROUPS'(1 << group);
+    endtask
 
-    // SERVICE
-    for (int g = 0; g < GROUPS; g++) begin
-      if (bus_head[g] >= 0) begin
-        for (int h = 4 * g; h < 4 * g + 4; h++) begin
-          if (eligible[h] && live[h] && row[h] == bus_row[g]) begin
-            served[h] = 1'b1;
-            model_row_edge[h][model_served[h] % SLOTS] = cycle + 3;
-            if (model_served[h] == model_count[h] - 1) model_last_row[h] = cycle + 3;
-          end
-        end
-      end
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      if (busy[b] && !near[b]) model_bank_pointer[b] = winner[b];
-    end
-
-    // PLAN FOR THE NEXT CYCLE
-    // Each head is planned as served if the bus carried its row, and its next
-    // request is its queue's next entry, or the expected push if the queue
-    // holds none.
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int h = 4 * g; h < 4 * g + 4; h++) begin
-        advance[h] = bus_head[g] >= 0 && eligible[h] && row[h] == row[bus_head[g]];
-        model_stay_ok[h]     = head_valid[h] || expected[h];
-        model_stay_row[h]    = head_valid[h] ? model_served[h] : pushed[h];
-        model_advance_ok[h]  = next_valid[h] || expected[h];
-        model_advance_row[h] = next_valid[h] ? model_served[h] + 1 : pushed[h];
-        mask[h]     = advance[h] ? model_advance_ok[h] : model_stay_ok[h];
-        plan_row[h] = advance[h] ? model_advance_row[h] : model_stay_row[h];
-      end
-      head = lowest_head(g, mask, plan_row, -1);
-      low = head < 0 ? 0 : plan_row[head];
-      high = low;
-      for (int h = 4 * g; h < 4 * g + 4; h++) if (mask[h] && plan_row[h] > high) high = plan_row[h];
-      if (head >= 0 && high - low > NEAR_ROWS) begin
-        for (int step = 1; step <= 4; step++) begin
-          head = 4 * g + ((bus_head[g] >= 0 ? bus_head[g] % 4 : model_group_pointer[g]) + step) % 4;
-          if (mask[head]) break;
-        end
-      end
-      model_plan_offer[g] = head;
-      model_plan_bank[g]  = head < 0 ? 0 : plan_row[head] % BANKS;
-      model_plan_took[g]  = head >= 0 && advance[head];
-      for (int b = 0; b < BANKS; b++) model_plan_candidate[g][b] = lowest_head(g, mask, plan_row, b);
-    end
-
-    for (int h = 0; h < HEADS; h++) begin
-      model_plan_ok[h] = mask[h];
-      model_took[h] = served[h];
-      if (served[h]) model_served[h]++;
-    end
-    for (int g = 0; g < GROUPS; g++) begin
-      if (bus_head[g] >= 0) model_group_pointer[g] = bus_head[g] % 4;
-      model_bus_head[g] = bus_head[g];
-      model_last_offer[g] = offer_row[g];
-    end
-  endtask
-
-  // START AT A CHOSEN EDGE
-  // Waits for a drive point at which a START would execute at an edge X that
-  // is at least earliest and equal to residue modulo modulus. T1 is kept 1% of
-  // a period from every clk_core edge, so that the request synchronizer takes
-  // it at the first edge and X is the fourth. The two clocks drift by about
-  // 1 ps per pclk period, so a T1 near an edge can take a few hundred cycles
-  // to clear.
-  task automatic wait_start_point(input longint earliest, input int modulus, input int residue, output longint execute_edge);
-    real edges;
-    int  quiet;
-    quiet = 0;
-    forever begin
-      @(posedge pclk);
-      #(APB_DRIVE_NS);
-      quiet++;
-      edges = (last_pclk_edge + PCLK_PERIOD_NS - last_core_edge) / core_period_ns;
-      execute_edge = core_cycle + longint'($floor(edges)) + 3;
-      if (quiet >= 4 && edges - $floor(edges) > 0.01 && edges - $floor(edges) < 0.99
-          && execute_edge >= earliest && execute_edge % modulus == longint'(residue)) break;
-      if (quiet > 100) begin
-        fail("bench: no pclk edge for a START within 100 periods");
-        break;
-      end
-    end
-  endtask
-
-  task automatic start_at(input logic [15:0] mask, input longint execute_edge);
-    int response;
-    model_start(mask, execute_edge);
-    fork
-      begin
-        @(posedge pclk);
-        if (core_cycle + 3 != execute_edge) fail($sformatf("bench: START %04h sampled for edge %0d, planned %0d", mask, core_cycle + 3, execute_edge));
-      end
-    join_none
-    start_heads(mask, START_OK, response);
-  endtask
-
-  task automatic wait_past(input longint cycle);
-    while (core_cycle <= cycle) @(negedge clk_core);
-  endtask
-
-  // Every head of the mask must deliver its first result beat exactly
-  // ROW_TO_BEAT edges after the model's last row, so the heads must finish
-  // far enough apart to find their lanes and the output idle.
-  task automatic check_finish(input logic [15:0] mask, input string what);
-    longint last;
-    last = -1;
-    for (int h = 0; h < HEADS; h++) begin
-      if (mask[h]) begin
-        if (model_last_row[h] < 0) begin
-          fail($sformatf("bench: %s: the model never served the last row of head %0d", what, h));
-          continue;
-        end
-        for (int other = h + 1; other < HEADS; other++) begin
-          if (mask[other] && model_last_row[other] - model_last_row[h] < 40 && model_last_row[h] - model_last_row[other] < 40) begin
-            fail($sformatf("bench: %s: heads %0d and %0d finish within 40 cycles", what, h, other));
-          end
-        end
-        note($sformatf("%s: head %0d first result beat at cycle %0d, model %0d", what, h, first_beat_cycle[h], model_last_row[h] + ROW_TO_BEAT));
-        if (first_beat_cycle[h] != model_last_row[h] + ROW_TO_BEAT) begin
-          fail($sformatf("%s: head %0d first result beat at cycle %0d, the arbitration rules give %0d",
-                         what, h, first_beat_cycle[h], model_last_row[h] + ROW_TO_BEAT));
-        end
-        if (model_last_row[h] > last) last = model_last_row[h];
-      end
-    end
-    if (irq_rise_cycle != last + ROW_TO_IRQ) begin
-      fail($sformatf("%s: irq seen at cycle %0d, the arbitration rules give %0d", what, irq_rise_cycle, last + ROW_TO_IRQ));
-    end
-  endtask
-
-  // RUN 1: SUSTAINED WORKLOAD
-  task automatic test_workload();
-    int     response;
-    longint step_start [4];
-    longint scan_cycles;
-    longint worst_scan;
-    longint worst_period;
-
-    for (int h = 0; h < HEADS; h++) write_config(h, h);
-    kv_load(0, 0, MAX_ROWS);
-    expect_status(MAX_ROWS, "after loading 1,024 rows");
-
-    worst_scan = 0;
-    worst_period = 0;
-    load_queries(16'hFFFF, 0);
-    for (int step = 0; step < 4; step++) begin
-      start_heads(16'hFFFF, START_OK, response);
-      step_start[step] = start_access_cycle;
-      wait_irq(SCAN_LIMIT + 200, "workload scan");
-      scan_cycles = irq_rise_cycle - step_start[step];
-      note($sformatf("step %0d: START to irq %0d cycles", step, scan_cycles));
-      if (scan_cycles > SCAN_LIMIT) fail($sformatf("step %0d: scan took %0d cycles, limit %0d", step, scan_cycles, SCAN_LIMIT));
-      if (scan_cycles < MAX_ROWS) fail($sformatf("step %0d: irq after %0d cycles, before 1,024 rows could be read", step, scan_cycles));
-      if (scan_cycles > worst_scan) worst_scan = scan_cycles;
-      if (step > 0 && step_start[step] - step_start[step - 1] > worst_period) worst_period = step_start[step] - step_start[step - 1];
-      fork
-        wait_results(DRAIN_LIMIT, "workload drain");
-        if (step < 3) load_queries(16'hFFFF, 16 * ((step + 1) % 3));
-      join
-    end
-
-    figure("scan_cycles", worst_scan);
-    figure("step_period_cycles", worst_period);
-  endtask
-
-  // RUN 2: HEADS OUT OF PHASE
-  task automatic test_phase();
-    int     response;
-    longint started [HEADS];
-    longint target;
-
-    for (int h = 0; h < HEADS; h++) write_config(h, h);
-    kv_load(1, 0, MAX_ROWS);
-    load_queries(16'hFFFF, 32);
-
-    target = core_cycle + 40;
-    for (int h = 0; h < HEADS; h++) begin
-      while (core_cycle + 2.0 * PCLK_PERIOD_NS / core_period_ns < target + 64 * h) begin
-        @(posedge pclk);
-        #(APB_DRIVE_NS);
-      end
-      start_heads(16'(1 << h), START_OK, response);
-      started[h] = start_access_cycle;
-    end
-    for (int h = 1; h < HEADS; h++) begin
-      if (started[h] - started[0] - 64 * h < -9 || started[h] - started[0] - 64 * h > 9) begin
-        fail($sformatf("bench: head %0d started %0d cycles after head 0", h, started[h] - started[0]));
-      end
-    end
-
-    wait_irq(PHASE_LIMIT + 1000, "out-of-phase scan");
-    figure("out_of_phase_cycles", irq_rise_cycle - started[12]);
-    figure("out_of_phase_total_cycles", irq_rise_cycle - started[0]);
-    if (irq_rise_cycle - started[12] > PHASE_LIMIT) begin
-      fail($sformatf("out of phase: irq %0d cycles after the START of head 12, limit %0d", irq_rise_cycle - started[12], PHASE_LIMIT));
-    end
-    wait_results(DRAIN_LIMIT, "out-of-phase drain");
-  endtask
-
-  // RUN 3: ONE LATE HEAD
-  // The second START follows the first as closely as APB allows, about five pclk
-  // periods, which is the shortest lag that the ports can produce. irq marks the end
-  // of the last head. The others are bounded by their first result beat, less one
-  // collector turn for every head of the same lane that was drained before them.
-  // The late head's own group bus must also carry the rows that the late head is
-  // behind, so the heads of that group get the lag on top of the scan limit.
-  task automatic test_late();
-    int     response;
-    longint started_all;
-    longint started_late;
-    longint finish;
-    int     lane_turns [GROUPS];
-    int     order [HEADS];
-    int     lane;
-    longint lag_allowed;
-
-    for (int h = 0; h < HEADS; h++) write_config(h, h);
-    kv_load(0, 0, MAX_ROWS);
-    load_queries(16'hFFFF, 16);
-
-    start_heads(16'hFFF7, START_OK, response);
-    started_all = start_access_cycle;
-    start_heads(16'h0008, START_OK, response);
-    started_late = start_access_cycle;
-    figure("late_head_lag_cycles", started_late - started_all);
-
-    wait_irq(3 * MAX_ROWS, "late head scan");
-    wait_results(DRAIN_LIMIT, "late head drain");
-    figure("late_head_cycles", irq_rise_cycle - started_late);
-    if (irq_rise_cycle - started_late > SCAN_LIMIT) begin
-      fail($sformatf("late head: irq %0d cycles after its START, limit %0d", irq_rise_cycle - started_late, SCAN_LIMIT));
-    end
-
-    for (int g = 0; g < GROUPS; g++) lane_turns[g] = 0;
-    for (int i = 0; i < HEADS; i++) order[i] = i;
-    for (int i = 1; i < HEADS; i++) begin
-      for (int j = i; j > 0 && first_beat_cycle[order[j]] < first_beat_cycle[order[j - 1]]; j--) begin
-        lane = order[j];
-        order[j] = order[j - 1];
-        order[j - 1] = lane;
-      end
-    end
-    finish = 0;
-    for (int i = 0; i < HEADS; i++) begin
-      if (order[i] != 3) begin
-        lane = order[i] / 4;
-        lag_allowed = (lane == 3 / 4) ? started_late - started_all : 0;
-        if (first_beat_cycle[order[i]] - started_all - LANE_HEAD_CYCLES * lane_turns[lane] > finish) begin
-          finish = first_beat_cycle[order[i]] - started_all - LANE_HEAD_CYCLES * lane_turns[lane];
-        end
-        if (first_beat_cycle[order[i]] - started_all - LANE_HEAD_CYCLES * lane_turns[lane] > SCAN_LIMIT + lag_allowed) begin
-          fail($sformatf("head %0d: first result beat %0d cycles after START (%0d lane turns, %0d lag cycles allowed)",
-                         order[i], first_beat_cycle[order[i]] - started_all, lane_turns[lane], lag_allowed));
-        end
-      end
-      lane_turns[order[i] / 4]++;
-    end
-    figure("late_others_cycles", finish);
-  endtask
-
-  // RUN 4: BACK-PRESSURE ON RESULTS
-  task automatic test_backpressure();
-    int     response;
-    longint held_from;
-    bit     taken;
-    logic [31:0] states;
-
-    for (int h = 0; h < HEADS; h++) write_config(h, h);
-    kv_load(0, 0, MAX_ROWS);
-    load_queries(16'hFFFF, 0);
-    start_heads(16'hFFFF, START_OK, response);
-    out_ready_mode = 2;
-    wait_irq(SCAN_LIMIT + 200, "back-pressure scan");
-    held_from = core_cycle;
-
-    fork
-      begin
-        start_heads(16'hFFFF, START_REFUSED, response);
-        start_heads(16'h0001, START_REFUSED, response);
-        if (irq !== 1'b1) fail("irq fell after a refused START");
-        apb_read(ADDR_HEAD_STATE, states);
-        if (states !== 32'hFFFF_FFFF) fail($sformatf("HEAD_STATE %08h while every result is held", states));
-        for (int h = 0; h < 4; h++) write_config(h, ZERO_CONFIG);
-        if (core_cycle - held_from >= 1000) fail("bench: config writes outlasted the hold");
-      end
-      begin
-        qry_send(0, pair_query[48], 1'b0, taken);
-        pair_sent[0] = 48;
-        if (!taken) fail("query for head 0 not buffered");
-        wait_cycles(2);
-        if (qry_ready) fail("qry_ready high with a query buffered for a head holding a result");
-        for (int h = 1; h < HEADS; h++) begin
-          qry_send(h, pair_query[h < 4 ? 48 + h : 16 + h], 1'b0, taken);
-          pair_sent[h] = h < 4 ? 48 + h : 16 + h;
-          if (core_cycle - held_from < 1000) fail($sformatf("query for head %0d taken while results were held", h));
-        end
-      end
-      begin
-        while (core_cycle - held_from < 1000) @(posedge clk_core);
-        if (out_valid !== 1'b1) fail("no result on offer after 1,000 cycles of back-pressure");
-        if (qry_ready !== 1'b0) fail("qry_ready high while every head holds its result");
-        out_ready_mode = 0;
-      end
-    join
-
-    wait_results(DRAIN_LIMIT, "back-pressure drain");
-    wait_head_state(15, HEAD_LOADED, 4, "queued queries after the drain");
-    expect_register(ADDR_HEAD_STATE, 32'hFFFF_FFFF, 32'h5555_5555, "every head loaded after the drain");
-    acknowledge_irq();
-
-    start_heads(16'hFFFF, START_OK, response);
-    wait_cycles(100);
-    apb_write(ADDR_CONTROL, 32'h1, RESP_ERROR);
-    out_ready_mode = 1;
-    wait_irq(SCAN_LIMIT + 200, "second scan");
-    wait_results(4 * DRAIN_LIMIT, "second drain");
-    expect_status(MAX_ROWS, "rows after a refused KV_CLEAR");
-  endtask
-
-  // SCORE LADDER
-  // Every head scans the ladder rows with the ladder pair: 8 rows for rescale
-  // shifts of 4 to 7, 9 rows for a score rounded up to 32,764, then row 0 alone,
-  // whose saturated low score leaves only the start beat to clear the
-  // accumulators of the 9-row result.
-  task automatic ladder_scan(input string what);
-    int response;
-    for (int h = 0; h < HEADS; h++) load_query(h, LADDER_PAIR);
-    start_heads(16'hFFFF, START_OK, response);
-    wait_irq(300, what);
-    wait_results(DRAIN_LIMIT, what);
-    acknowledge_irq();
-  endtask
-
-  task automatic ladder_scans();
-    apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
-    rows_held = 0;
-    kv_load(LADDER_ROWSET, 0, 8);
-    ladder_scan("ladder over 8 rows");
-    kv_load(LADDER_ROWSET, 8, 1);
-    expect_status(9, "ladder rows");
-    ladder_scan("ladder over 9 rows");
-    apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
-    rows_held = 0;
-    kv_load(LADDER_ROWSET, 0, 1);
-    ladder_scan("saturated low row after a full result");
-  endtask
-
-  // RUN 5: EMPTY AND FULL BUFFER
-  task automatic test_emptyfull();
-    int          response;
-    bit          taken;
-    logic [31:0] rdata;
-
-    start_heads(16'h0001, START_REFUSED, response);
-    write_config(0, 0);
-    load_query(0, 0);
-    wait_head_state(0, HEAD_LOADED, 4, "query with no rows");
-    start_heads(16'h0001, START_REFUSED, response);
-    start_heads(16'h0000, START_REFUSED, response);
-    expect_register(ADDR_HEAD_STATE, 32'h3, 32'h1, "head 0 after refused STARTs");
-
-    apb_write(ADDR_ID, 32'h0, RESP_ERROR);
-    apb_access(1'b0, 12'h020, 32'h0, rdata, response);
-    if (response != RESP_ERROR) fail("read of an unused address was not refused");
-    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a refused write");
-
-    kv_load(0, 0, MAX_ROWS);
-    apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
-    rows_held = 0;
-    expect_status(0, "after KV_CLEAR");
-    start_heads(16'h0001, START_REFUSED, response);
-
-    kv_load(1, 0, MAX_ROWS);
-    expect_status(MAX_ROWS, "full buffer");
-    fork
-      begin
-        #(core_drive_ns);
-        kv_valid = 1'b1;
-        kv_data = row_beat(1, MAX_ROWS, 0);
-        kv_last = 1'b0;
-        repeat (300) begin
-          @(posedge clk_core);
-          if (kv_ready) fail("kv_ready high with 1,024 rows held");
-        end
-        #(core_drive_ns);
-        kv_valid = 1'b0;
-      end
-      begin
-        expect_status(MAX_ROWS, "with row 1,025 offered");
-      end
-    join
-
-    load_queries(16'h0006, 65);
-    start_heads(16'h0009, START_REFUSED, response);
-    start_heads(16'h0007, START_OK, response);
-    wait_irq(SCAN_LIMIT + 200, "full buffer scan");
-    wait_results(DRAIN_LIMIT, "full buffer drain");
-
-    foreach (count_value[i]) begin
-      if (count_value[i] != MAX_ROWS) begin
-        apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
-        rows_held = 0;
-        kv_load(i % RANDOM_ROWSETS, 0, count_value[i]);
-        expect_status(count_value[i], "short buffer");
-        load_queries(16'h8001, 66 + i);
-        start_heads(16'h8001, START_OK, response);
-        wait_irq(SCAN_LIMIT, "short scan");
-        wait_results(DRAIN_LIMIT, "short drain");
-      end
-    end
-    acknowledge_irq();
-    ladder_scans();
-  endtask
-
-  // RESET SUPPORT
-  bit traffic_stop;
-  int swept_responses [3];                     // OKAY, PSLVERR, cut off
-  int config_responses [3];
-
-  task automatic random_traffic();
-    int rows;
-    rows = $urandom_range(4, 120);
-    fork
-      begin
-        bit taken;
-        for (int row = 0; row < rows && !traffic_stop; row++) begin
-          kv_row(0, row, taken);
-          if (!taken) break;
-        end
-      end
-      begin
-        bit taken;
-        for (int i = 0; i < 6 && !traffic_stop; i++) begin
-          qry_send($urandom_range(0, HEADS - 1), $urandom_range(0, QUERIES - 1), 1'b0, taken);
-          if (!taken) break;
-          wait_cycles($urandom_range(0, 30));
-        end
-      end
-      begin
-        logic [31:0] rdata;
-        int          response;
-        for (int i = 0; i < 12 && !traffic_stop; i++) begin
-          apb_access(1'($urandom_range(0, 1)), ADDR_HEAD_CONFIG + 12'(4 * $urandom_range(0, HEADS - 1)),
-                     $urandom, rdata, response);
-        end
-      end
-    join
-  endtask
-
-  // The traffic left the core in a state that the bench does not track, so after
-  // presetn alone the buffer is cleared and every HEAD_CONFIG is rewritten.
-  task automatic settle_after_traffic(input bit core_reset);
-    wait_apb_ready("after the first reset");
-    if (core_reset) begin
-      expect_status(0, "rows after a core reset");
-      expect_register(ADDR_HEAD_STATE, 32'hFFFF_FFFF, 32'h0, "HEAD_STATE after a core reset");
-      expect_register(ADDR_ERROR, 32'h3, 32'h0, "ERROR after a core reset");
+    static task model_start(input logic [15:0] mask, input longint execute_edge);
       for (int h = 0; h < HEADS; h++) begin
-        expect_register(ADDR_HEAD_CONFIG + 12'(4 * h), 32'h00FF_FFFF, 32'h0, "HEAD_CONFIG after a core reset");
+        if (mask[h]) begin
+          model_count[h] = rows_held;
+          model_loaded[h] = execute_edge + 3;
+          model_first[h] = execute_edge + 6;
+          model_issued[h] = 0;
+          model_served[h] = 0;
+          model_arrived[h] = 0;
+          model_last_row[h] = -1;
+          model_block(execute_edge + 2, h / 4);
+        end
       end
-    end else begin
-      for (int h = 0; h < HEADS; h++) write_config(h, ZERO_CONFIG);
-    end
-    apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
-    apb_write(ADDR_ERROR, 32'h3, RESP_OKAY);
-    rows_held = 0;
-    clear_expectations();
-  endtask
+    endtask
 
-  // An APB write, a kv row and a query are all offered from the first cycle after
-  // the release. The write goes to another head than the query, because a query
-  // takes its head's config at the moment it is forwarded.
-  task automatic first_cycle_accesses(input int write_head, input int query_head, input int rowset);
-    logic [31:0] rdata;
-    logic [31:0] old_value;
-    logic [31:0] new_value;
-    int          new_config;
-    int          query_pair;
-    int          response;
-    int          candidates [$];
-    bit          query_taken;
-    bit          row_taken;
+    static task model_query(input int head, input longint complete_edge, input bit start_executing);
+      model_block(complete_edge + (start_executing ? 3 : 2), head / 4);
+    endtask
 
-    for (int p = 0; p < PAIRS; p++) if (pair_config[p] == head_config[query_head]) candidates.push_back(p);
-    query_pair = candidates[$urandom_range(0, candidates.size() - 1)];
-    new_config = (head_config[write_head] + 1 + $urandom_range(0, 14)) % 16;
-    old_value = config_value[head_config[write_head]];
-    new_value = config_value[new_config];
+    // Lowest row of the masked heads of a group, ties to the lowest head.
+    static function int lowest_head(input int group, input bit mask [HEADS], input int rows [HEADS], input int bank);
+      int pick;
+      pick = -1;
+      for (int h = 4 * group; h < 4 * group + 4; h++) begin
+        if (mask[h] && (bank < 0 || rows[h] % BANKS == bank) && (pick < 0 || rows[h] < rows[pick])) pick = h;
+      end
+      return pick;
+    endfunction
 
-    fork
-      begin
-        while (apb_busy) @(posedge pclk);
-        apb_busy = 1'b1;
-        apb_psel = 1'b1;
-        apb_penable = 1'b0;
-        apb_pwrite = 1'b1;
-        apb_paddr = ADDR_HEAD_CONFIG + 12'(4 * write_head);
-        apb_pwdata = new_value;
-        @(posedge pclk);
-        #(APB_DRIVE_NS);
-        apb_penable = 1'b1;
-        response = RESP_ABORTED;
-        for (int i = 0; i < APB_TIMEOUT; i++) begin
-          @(posedge pclk);
-          if (apb_pready) begin
-            response = apb_pslverr ? RESP_ERROR : RESP_OKAY;
-            break;
+    static task model_step(input longint cycle);
+      bit [GROUPS-1:0] blocked;
+      int   pushed       [HEADS];
+      bit   head_valid   [HEADS];
+      bit   next_valid   [HEADS];
+      bit   expected     [HEADS];
+      int   row          [HEADS];
+      bit   live         [HEADS];
+      bit   eligible     [HEADS];
+      bit   served       [HEADS];
+      bit   advance      [HEADS];
+      bit   mask         [HEADS];
+      int   plan_row     [HEADS];
+      int   offer_head   [GROUPS];
+      int   offer_row    [GROUPS];
+      bit   confirmed    [GROUPS];
+      bit   granted      [GROUPS];
+      bit   first_take   [GROUPS];
+      int   free_bank    [GROUPS];
+      int   bus_head     [GROUPS];
+      int   bus_row      [GROUPS];
+      bit   busy         [BANKS];
+      bit   nearby       [BANKS];
+      int   winner       [BANKS];
+      int   bank;
+      int   low;
+      int   high;
+      int   head;
+      bit   lost;
+
+      // REQUESTS AND ROWS AT THIS EDGE
+      for (int h = 0; h < HEADS; h++) begin
+        pushed[h] = model_served[h];
+        while (pushed[h] < model_issued[h] && model_request_edge[h][pushed[h] % SLOTS] <= cycle - 2) pushed[h]++;
+        if (model_issued[h] < model_count[h]
+            && (cycle == model_first[h] || (cycle > model_first[h] && model_issued[h] - model_arrived[h] < WINDOW))) begin
+          model_request_edge[h][model_issued[h] % SLOTS] = cycle;
+          model_issued[h]++;
+        end
+        while (model_arrived[h] < model_served[h] && model_row_edge[h][model_arrived[h] % SLOTS] == cycle) model_arrived[h]++;
+      end
+
+      // QUEUES AND PLANNED HEADS
+      blocked = model_insert.exists(cycle) ? model_insert[cycle] : '0;
+      model_insert.delete(cycle);
+      for (int h = 0; h < HEADS; h++) begin
+        head_valid[h] = model_served[h] < pushed[h];
+        next_valid[h] = model_served[h] + 1 < pushed[h];
+        expected[h]   = model_count[h] > 0 && cycle >= model_loaded[h] && pushed[h] < model_count[h];
+        row[h]        = model_took[h] ? model_advance_row[h] : model_stay_row[h];
+        live[h]       = head_valid[h] && (model_took[h] ? model_advance_ok[h] : model_stay_ok[h]) && row[h] == model_served[h];
+        eligible[h]   = model_plan_ok[h] && !blocked[h / 4];
+        served[h]     = 1'b0;
+      end
+
+      // FIRST PASS
+      for (int g = 0; g < GROUPS; g++) begin
+        offer_head[g] = blocked[g] ? -1 : model_plan_offer[g];
+        offer_row[g]  = offer_head[g] < 0 ? 0 : row[offer_head[g]];
+        confirmed[g]  = offer_head[g] >= 0 && model_plan_took[g] == model_took[offer_head[g]];
+        granted[g]    = 1'b0;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        busy[b] = 1'b0;
+        nearby[b] = 1'b1;
+        winner[b] = -1;
+        for (int g = 0; g < GROUPS; g++) begin
+          if (offer_head[g] >= 0 && model_plan_bank[g] == b) begin
+            for (int other = 0; other < g; other++) begin
+              if (offer_head[other] >= 0 && model_plan_bank[other] == b
+                  && (model_last_offer[g] - model_last_offer[other] > NEAR_ROWS
+                      || model_last_offer[other] - model_last_offer[g] > NEAR_ROWS)) nearby[b] = 1'b0;
+            end
+            if (winner[b] < 0 || model_last_offer[g] < model_last_offer[winner[b]]) winner[b] = g;
+            busy[b] = 1'b1;
           end
         end
+        if (busy[b] && !nearby[b]) begin
+          for (int step = 1; step <= 4; step++) begin
+            head = (model_bank_pointer[b] + step) % GROUPS;
+            if (offer_head[head] >= 0 && model_plan_bank[head] == b) begin
+              winner[b] = head;
+              break;
+            end
+          end
+          model_rotations[b]++;
+        end
+        if (busy[b]) granted[winner[b]] = 1'b1;
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        first_take[g] = 1'b0;
+        for (int other = 0; other < GROUPS; other++) begin
+          if (granted[other] && offer_head[g] >= 0 && offer_head[other] >= 0 && offer_row[g] == offer_row[other]) first_take[g] = 1'b1;
+        end
+        first_take[g] = first_take[g] && confirmed[g];
+        bus_head[g] = first_take[g] ? offer_head[g] : -1;
+        bus_row[g] = offer_row[g];
+      end
+
+      // SECOND PASS
+      for (int g = 0; g < GROUPS; g++) begin
+        free_bank[g] = -1;
+        if (!first_take[g] && !blocked[g]) begin
+          for (int step = 1; step <= 4 && free_bank[g] < 0; step++) begin
+            bank = (model_free_pointer[g] + step) % BANKS;
+            if (model_plan_candidate[g][bank] >= 0 && !busy[bank]) free_bank[g] = bank;
+          end
+        end
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (free_bank[g] >= 0) begin
+          lost = 1'b0;
+          for (int other = 0; other < g; other++) if (free_bank[other] == free_bank[g]) lost = 1'b1;
+          if (!lost) begin
+            bus_head[g] = model_plan_candidate[g][free_bank[g]];
+            bus_row[g] = row[bus_head[g]];
+            model_free_pointer[g] = free_bank[g];
+          end
+        end
+      end
+
+      // SERVICE
+      for (int g = 0; g < GROUPS; g++) begin
+        if (bus_head[g] >= 0) begin
+          for (int h = 4 * g; h < 4 * g + 4; h++) begin
+            if (eligible[h] && live[h] && row[h] == bus_row[g]) begin
+              served[h] = 1'b1;
+              model_row_edge[h][model_served[h] % SLOTS] = cycle + 3;
+              if (model_served[h] == model_count[h] - 1) model_last_row[h] = cycle + 3;
+            end
+          end
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (busy[b] && !nearby[b]) model_bank_pointer[b] = winner[b];
+      end
+
+      // PLAN FOR THE NEXT CYCLE
+      // Each head is planned as served if the bus carried its row, and its next
+      // request is its queue's next entry, or the expected push if the queue
+      // holds none.
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int h = 4 * g; h < 4 * g + 4; h++) begin
+          advance[h] = bus_head[g] >= 0 && eligible[h] && row[h] == row[bus_head[g]];
+          model_stay_ok[h]     = head_valid[h] || expected[h];
+          model_stay_row[h]    = head_valid[h] ? model_served[h] : pushed[h];
+          model_advance_ok[h]  = next_valid[h] || expected[h];
+          model_advance_row[h] = next_valid[h] ? model_served[h] + 1 : pushed[h];
+          mask[h]     = advance[h] ? model_advance_ok[h] : model_stay_ok[h];
+          plan_row[h] = advance[h] ? model_advance_row[h] : model_stay_row[h];
+        end
+        head = lowest_head(g, mask, plan_row, -1);
+        low = head < 0 ? 0 : plan_row[head];
+        high = low;
+        for (int h = 4 * g; h < 4 * g + 4; h++) if (mask[h] && plan_row[h] > high) high = plan_row[h];
+        if (head >= 0 && high - low > NEAR_ROWS) begin
+          for (int step = 1; step <= 4; step++) begin
+            head = 4 * g + ((bus_head[g] >= 0 ? bus_head[g] % 4 : model_group_pointer[g]) + step) % 4;
+            if (mask[head]) break;
+          end
+        end
+        model_plan_offer[g] = head;
+        model_plan_bank[g]  = head < 0 ? 0 : plan_row[head] % BANKS;
+        model_plan_took[g]  = head >= 0 && advance[head];
+        for (int b = 0; b < BANKS; b++) model_plan_candidate[g][b] = lowest_head(g, mask, plan_row, b);
+      end
+
+      for (int h = 0; h < HEADS; h++) begin
+        model_plan_ok[h] = mask[h];
+        model_took[h] = served[h];
+        if (served[h]) model_served[h]++;
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (bus_head[g] >= 0) model_group_pointer[g] = bus_head[g] % 4;
+        model_bus_head[g] = bus_head[g];
+        model_last_offer[g] = offer_row[g];
+      end
+    endtask
+
+    // START AT A CHOSEN EDGE
+    // Waits for a drive point at which a START would execute at an edge X that
+    // is at least earliest and equal to residue modulo modulus. T1 is kept 1% of
+    // a period from every clk_core edge, so that the request synchronizer takes
+    // it at the first edge and X is the fourth. The two clocks drift by about
+    // 1 ps per pclk period, so a T1 near an edge can take a few hundred cycles
+    // to clear.
+    static task wait_start_point(input longint earliest, input int modulus, input int residue, output longint execute_edge);
+      real edges;
+      int  quiet;
+      quiet = 0;
+      forever begin
+        @(posedge pclk);
         #(APB_DRIVE_NS);
-        apb_psel = 1'b0;
-        apb_penable = 1'b0;
-        apb_busy = 1'b0;
-        if (response == RESP_ABORTED) fail("first APB access after the reset never completed");
+        quiet++;
+        edges = (last_pclk_edge + PCLK_PERIOD_NS - last_core_edge) / core_period_ns;
+        execute_edge = core_cycle + longint'($floor(edges)) + 3;
+        if (quiet >= 4 && edges - $floor(edges) > 0.01 && edges - $floor(edges) < 0.99
+            && execute_edge >= earliest && execute_edge % modulus == longint'(residue)) break;
+        if (quiet > 100) begin
+          fail("bench: no pclk edge for a START within 100 periods");
+          break;
+        end
       end
-      begin
-        kv_row(rowset, rows_held, row_taken);
+    endtask
+
+    static task start_at(input logic [15:0] mask, input longint execute_edge);
+      int response;
+      model_start(mask, execute_edge);
+      fork
+        begin
+          @(posedge pclk);
+          if (core_cycle + 3 != execute_edge) fail($sformatf("bench: START %04h sampled for edge %0d, planned %0d", mask, core_cycle + 3, execute_edge));
+        end
+      join_none
+      start_heads(mask, START_OK, response);
+    endtask
+
+    static task wait_past(input longint cycle);
+      while (core_cycle <= cycle) @(negedge clk_core);
+    endtask
+
+    // Every head of the mask must deliver its first result beat exactly
+    // ROW_TO_BEAT edges after the model's last row, so the heads must finish
+    // far enough apart to find their lanes and the output idle.
+    static task check_finish(input logic [15:0] mask, input string what);
+      longint last;
+      last = -1;
+      for (int h = 0; h < HEADS; h++) begin
+        if (mask[h]) begin
+          if (model_last_row[h] < 0) begin
+            fail($sformatf("bench: %s: the model never served the last row of head %0d", what, h));
+            continue;
+          end
+          for (int other = h + 1; other < HEADS; other++) begin
+            if (mask[other] && model_last_row[other] - model_last_row[h] < 40 && model_last_row[h] - model_last_row[other] < 40) begin
+              fail($sformatf("bench: %s: heads %0d and %0d finish within 40 cycles", what, h, other));
+            end
+          end
+          note($sformatf("%s: head %0d first result beat at cycle %0d, model %0d", what, h, first_beat_cycle[h], model_last_row[h] + ROW_TO_BEAT));
+          if (first_beat_cycle[h] != model_last_row[h] + ROW_TO_BEAT) begin
+            fail($sformatf("%s: head %0d first result beat at cycle %0d, the arbitration rules give %0d",
+                           what, h, first_beat_cycle[h], model_last_row[h] + ROW_TO_BEAT));
+          end
+          if (model_last_row[h] > last) last = model_last_row[h];
+        end
       end
-      begin
-        qry_send(query_head, pair_query[query_pair], 1'b0, query_taken);
+      if (irq_rise_cycle != last + ROW_TO_IRQ) begin
+        fail($sformatf("%s: irq seen at cycle %0d, the arbitration rules give %0d", what, irq_rise_cycle, last + ROW_TO_IRQ));
       end
-    join
-    if (!row_taken) fail("first kv row after the reset was not taken");
-    if (!query_taken) fail("first query after the reset was not taken");
-    rows_held++;
-    rowset_held = rowset;
-    pair_sent[query_head] = query_pair;
+    endtask
 
-    wait_apb_ready("after a swept reset");
-    apb_read(ADDR_HEAD_CONFIG + 12'(4 * write_head), rdata);
-    if (response == RESP_OKAY) begin
-      if (rdata[23:0] !== new_value[23:0]) fail($sformatf("HEAD_CONFIG write answered OKAY but reads %08h", rdata));
-      head_config[write_head] = new_config;
-    end else if (rdata[23:0] !== old_value[23:0]) begin
-      fail($sformatf("HEAD_CONFIG write answered PSLVERR but reads %08h, was %08h", rdata, old_value));
-    end
-  endtask
+    // RUN 1: SUSTAINED WORKLOAD
+    static task test_workload();
+      int     response;
+      longint step_start [4];
+      longint scan_cycles;
+      longint worst_scan;
+      longint worst_period;
 
-  // One point of the sweep. A START is written and the reset begins `offset`
-  // clk_core edges after its setup phase is driven, or with no access in flight.
-  // Afterwards a fresh buffer is scanned whose first row and query were offered
-  // in the first cycle after the release.
-  task automatic reset_point(input bit core, input bit apb, input int offset, input bit with_start);
-    int             response;
-    int             head_a;
-    int             head_b;
-    int             head_c;
-    logic [15:0]    mask;
-    int             rowset;
-    int             setups;
+      for (int h = 0; h < HEADS; h++) write_config(h, h);
+      kv_load(0, 0, MAX_ROWS);
+      expect_status(MAX_ROWS, "after loading 1,024 rows");
 
-    head_a = offset % HEADS;
-    head_b = (offset + 5) % HEADS;
-    head_c = (offset + 10) % HEADS;
-    rowset = offset % RANDOM_ROWSETS;
-    mask = 16'((1 << head_a) | (1 << head_b));
-    response = RESP_ABORTED;
-
-    apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
-    rows_held = 0;
-    kv_load(rowset, 0, 8);
-    load_query(head_a, (16 * (offset % 3) + head_a) % 48);
-    load_query(head_b, 64 + offset % 16);
-    wait_head_state(head_b, HEAD_LOADED, 4, "before the swept START");
-
-    setups = apb_setups;
-    fork
-      begin
-        if (with_start) start_heads(mask, START_SWEPT, response);
+      worst_scan = 0;
+      worst_period = 0;
+      load_queries(16'hFFFF, 0);
+      for (int step = 0; step < 4; step++) begin
+        start_heads(16'hFFFF, START_OK, response);
+        step_start[step] = start_access_cycle;
+        wait_irq(SCAN_LIMIT + 200, "workload scan");
+        scan_cycles = irq_rise_cycle - step_start[step];
+        note($sformatf("step %0d: START to irq %0d cycles", step, scan_cycles));
+        if (scan_cycles > SCAN_LIMIT) fail($sformatf("step %0d: scan took %0d cycles, limit %0d", step, scan_cycles, SCAN_LIMIT));
+        if (scan_cycles < MAX_ROWS) fail($sformatf("step %0d: irq after %0d cycles, before 1,024 rows could be read", step, scan_cycles));
+        if (scan_cycles > worst_scan) worst_scan = scan_cycles;
+        if (step > 0 && step_start[step] - step_start[step - 1] > worst_period) worst_period = step_start[step] - step_start[step - 1];
+        fork
+          wait_results(DRAIN_LIMIT, "workload drain");
+          if (step < 3) load_queries(16'hFFFF, 16 * ((step + 1) % 3));
+        join
       end
-      begin
-        if (with_start) begin
+
+      figure("scan_cycles", worst_scan);
+      figure("step_period_cycles", worst_period);
+    endtask
+
+    // RUN 2: HEADS OUT OF PHASE
+    static task test_phase();
+      int     response;
+      longint started [HEADS];
+      longint target;
+
+      for (int h = 0; h < HEADS; h++) write_config(h, h);
+      kv_load(1, 0, MAX_ROWS);
+      load_queries(16'hFFFF, 32);
+
+      target = core_cycle + 40;
+      for (int h = 0; h < HEADS; h++) begin
+        while (core_cycle + 2.0 * PCLK_PERIOD_NS / core_period_ns < target + 64 * h) begin
+          @(posedge pclk);
+          #(APB_DRIVE_NS);
+        end
+        start_heads(16'(1 << h), START_OK, response);
+        started[h] = start_access_cycle;
+      end
+      for (int h = 1; h < HEADS; h++) begin
+        if (started[h] - started[0] - 64 * h < -9 || started[h] - started[0] - 64 * h > 9) begin
+          fail($sformatf("bench: head %0d started %0d cycles after head 0", h, started[h] - started[0]));
+        end
+      end
+
+      wait_irq(PHASE_LIMIT + 1000, "out-of-phase scan");
+      figure("out_of_phase_cycles", irq_rise_cycle - started[12]);
+      figure("out_of_phase_total_cycles", irq_rise_cycle - started[0]);
+      if (irq_rise_cycle - started[12] > PHASE_LIMIT) begin
+        fail($sformatf("out of phase: irq %0d cycles after the START of head 12, limit %0d", irq_rise_cycle - started[12], PHASE_LIMIT));
+      end
+      wait_results(DRAIN_LIMIT, "out-of-phase drain");
+    endtask
+
+    // RUN 3: ONE LATE HEAD
+    // The second START follows the first as closely as APB allows, about five pclk
+    // periods, which is the shortest lag that the ports can produce. irq marks the end
+    // of the last head. The others are bounded by their first result beat, less one
+    // collector turn for every head of the same lane that was drained before them.
+    // The late head's own group bus must also carry the rows that the late head is
+    // behind, so the heads of that group get the lag on top of the scan limit.
+    static task test_late();
+      int     response;
+      longint started_all;
+      longint started_late;
+      longint finish;
+      int     lane_turns [GROUPS];
+      int     order [HEADS];
+      int     lane;
+      longint lag_allowed;
+
+      for (int h = 0; h < HEADS; h++) write_config(h, h);
+      kv_load(0, 0, MAX_ROWS);
+      load_queries(16'hFFFF, 16);
+
+      start_heads(16'hFFF7, START_OK, response);
+      started_all = start_access_cycle;
+      start_heads(16'h0008, START_OK, response);
+      started_late = start_access_cycle;
+      figure("late_head_lag_cycles", started_late - started_all);
+
+      wait_irq(3 * MAX_ROWS, "late head scan");
+      wait_results(DRAIN_LIMIT, "late head drain");
+      figure("late_head_cycles", irq_rise_cycle - started_late);
+      if (irq_rise_cycle - started_late > SCAN_LIMIT) begin
+        fail($sformatf("late head: irq %0d cycles after its START, limit %0d", irq_rise_cycle - started_late, SCAN_LIMIT));
+      end
+
+      for (int g = 0; g < GROUPS; g++) lane_turns[g] = 0;
+      for (int i = 0; i < HEADS; i++) order[i] = i;
+      for (int i = 1; i < HEADS; i++) begin
+        for (int j = i; j > 0 && first_beat_cycle[order[j]] < first_beat_cycle[order[j - 1]]; j--) begin
+          lane = order[j];
+          order[j] = order[j - 1];
+          order[j - 1] = lane;
+        end
+      end
+      finish = 0;
+      for (int i = 0; i < HEADS; i++) begin
+        if (order[i] != 3) begin
+          lane = order[i] / 4;
+          lag_allowed = (lane == 3 / 4) ? started_late - started_all : 0;
+          if (first_beat_cycle[order[i]] - started_all - LANE_HEAD_CYCLES * lane_turns[lane] > finish) begin
+            finish = first_beat_cycle[order[i]] - started_all - LANE_HEAD_CYCLES * lane_turns[lane];
+          end
+          if (first_beat_cycle[order[i]] - started_all - LANE_HEAD_CYCLES * lane_turns[lane] > SCAN_LIMIT + lag_allowed) begin
+            fail($sformatf("head %0d: first result beat %0d cycles after START (%0d lane turns, %0d lag cycles allowed)",
+                           order[i], first_beat_cycle[order[i]] - started_all, lane_turns[lane], lag_allowed));
+          end
+        end
+        lane_turns[order[i] / 4]++;
+      end
+      figure("late_others_cycles", finish);
+    endtask
+
+    // RUN 4: BACK-PRESSURE ON RESULTS
+    static task test_backpressure();
+      int     response;
+      longint held_from;
+      bit     taken;
+      logic [31:0] states;
+
+      for (int h = 0; h < HEADS; h++) write_config(h, h);
+      kv_load(0, 0, MAX_ROWS);
+      load_queries(16'hFFFF, 0);
+      start_heads(16'hFFFF, START_OK, response);
+      out_ready_mode = 2;
+      wait_irq(SCAN_LIMIT + 200, "back-pressure scan");
+      held_from = core_cycle;
+
+      fork
+        begin
+          start_heads(16'hFFFF, START_REFUSED, response);
+          start_heads(16'h0001, START_REFUSED, response);
+          if (irq !== 1'b1) fail("irq fell after a refused START");
+          apb_read(ADDR_HEAD_STATE, states);
+          if (states !== 32'hFFFF_FFFF) fail($sformatf("HEAD_STATE %08h while every result is held", states));
+          for (int h = 0; h < 4; h++) write_config(h, ZERO_CONFIG);
+          if (core_cycle - held_from >= 1000) fail("bench: config writes outlasted the hold");
+        end
+        begin
+          qry_send(0, pair_query[48], 1'b0, taken);
+          pair_sent[0] = 48;
+          if (!taken) fail("query for head 0 not buffered");
+          wait_cycles(2);
+          if (qry_ready) fail("qry_ready high with a query buffered for a head holding a result");
+          for (int h = 1; h < HEADS; h++) begin
+            qry_send(h, pair_query[h < 4 ? 48 + h : 16 + h], 1'b0, taken);
+            pair_sent[h] = h < 4 ? 48 + h : 16 + h;
+            if (core_cycle - held_from < 1000) fail($sformatf("query for head %0d taken while results were held", h));
+          end
+        end
+        begin
+          while (core_cycle - held_from < 1000) @(posedge clk_core);
+          if (out_valid !== 1'b1) fail("no result on offer after 1,000 cycles of back-pressure");
+          if (qry_ready !== 1'b0) fail("qry_ready high while every head holds its result");
+          out_ready_mode = 0;
+        end
+      join
+
+      wait_results(DRAIN_LIMIT, "back-pressure drain");
+      wait_head_state(15, HEAD_LOADED, 4, "queued queries after the drain");
+      expect_register(ADDR_HEAD_STATE, 32'hFFFF_FFFF, 32'h5555_5555, "every head loaded after the drain");
+      acknowledge_irq();
+
+      start_heads(16'hFFFF, START_OK, response);
+      wait_cycles(100);
+      apb_write(ADDR_CONTROL, 32'h1, RESP_ERROR);
+      out_ready_mode = 1;
+      wait_irq(SCAN_LIMIT + 200, "second scan");
+      wait_results(4 * DRAIN_LIMIT, "second drain");
+      expect_status(MAX_ROWS, "rows after a refused KV_CLEAR");
+    endtask
+
+    // SCORE LADDER
+    // Every head scans the ladder rows with the ladder pair: 8 rows for rescale
+    // shifts of 4 to 7, 9 rows for a score rounded up to 32,764, then row 0 alone,
+    // whose saturated low score leaves only the start beat to clear the
+    // accumulators of the 9-row result.
+    static task ladder_scan(input string what);
+      int response;
+      for (int h = 0; h < HEADS; h++) load_query(h, LADDER_PAIR);
+      start_heads(16'hFFFF, START_OK, response);
+      wait_irq(300, what);
+      wait_results(DRAIN_LIMIT, what);
+      acknowledge_irq();
+    endtask
+
+    static task ladder_scans();
+      apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
+      rows_held = 0;
+      kv_load(LADDER_ROWSET, 0, 8);
+      ladder_scan("ladder over 8 rows");
+      kv_load(LADDER_ROWSET, 8, 1);
+      expect_status(9, "ladder rows");
+      ladder_scan("ladder over 9 rows");
+      apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
+      rows_held = 0;
+      kv_load(LADDER_ROWSET, 0, 1);
+      ladder_scan("saturated low row after a full result");
+    endtask
+
+    // RUN 5: EMPTY AND FULL BUFFER
+    static task test_emptyfull();
+      int          response;
+      bit          taken;
+      logic [31:0] rdata;
+
+      start_heads(16'h0001, START_REFUSED, response);
+      write_config(0, 0);
+      load_query(0, 0);
+      wait_head_state(0, HEAD_LOADED, 4, "query with no rows");
+      start_heads(16'h0001, START_REFUSED, response);
+      start_heads(16'h0000, START_REFUSED, response);
+      expect_register(ADDR_HEAD_STATE, 32'h3, 32'h1, "head 0 after refused STARTs");
+
+      apb_write(ADDR_ID, 32'h0, RESP_ERROR);
+      apb_access(1'b0, 12'h020, 32'h0, rdata, response);
+      if (response != RESP_ERROR) fail("read of an unused address was not refused");
+      expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a refused write");
+
+      kv_load(0, 0, MAX_ROWS);
+      apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
+      rows_held = 0;
+      expect_status(0, "after KV_CLEAR");
+      start_heads(16'h0001, START_REFUSED, response);
+
+      kv_load(1, 0, MAX_ROWS);
+      expect_status(MAX_ROWS, "full buffer");
+      fork
+        begin
+          #(core_drive_ns);
+          kv_valid = 1'b1;
+          kv_data = row_beat(1, MAX_ROWS, 0);
+          kv_last = 1'b0;
+          repeat (300) begin
+            @(posedge clk_core);
+            if (kv_ready) fail("kv_ready high with 1,024 rows held");
+          end
+          #(core_drive_ns);
+          kv_valid = 1'b0;
+        end
+        begin
+          expect_status(MAX_ROWS, "with row 1,025 offered");
+        end
+      join
+
+      load_queries(16'h0006, 65);
+      start_heads(16'h0009, START_REFUSED, response);
+      start_heads(16'h0007, START_OK, response);
+      wait_irq(SCAN_LIMIT + 200, "full buffer scan");
+      wait_results(DRAIN_LIMIT, "full buffer drain");
+
+      foreach (count_value[i]) begin
+        if (count_value[i] != MAX_ROWS) begin
+          apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
+          rows_held = 0;
+          kv_load(i % RANDOM_ROWSETS, 0, count_value[i]);
+          expect_status(count_value[i], "short buffer");
+          load_queries(16'h8001, 66 + i);
+          start_heads(16'h8001, START_OK, response);
+          wait_irq(SCAN_LIMIT, "short scan");
+          wait_results(DRAIN_LIMIT, "short drain");
+        end
+      end
+      acknowledge_irq();
+      ladder_scans();
+    endtask
+
+    // RESET SUPPORT
+    static task random_traffic();
+      int rows;
+      rows = $urandom_range(4, 120);
+      fork
+        begin
+          bit taken;
+          for (int row = 0; row < rows && !traffic_stop; row++) begin
+            kv_row(0, row, taken);
+            if (!taken) break;
+          end
+        end
+        begin
+          bit taken;
+          for (int i = 0; i < 6 && !traffic_stop; i++) begin
+            qry_send($urandom_range(0, HEADS - 1), $urandom_range(0, QUERIES - 1), 1'b0, taken);
+            if (!taken) break;
+            wait_cycles($urandom_range(0, 30));
+          end
+        end
+        begin
+          logic [31:0] rdata;
+          int          response;
+          for (int i = 0; i < 12 && !traffic_stop; i++) begin
+            apb_access(1'($urandom_range(0, 1)), ADDR_HEAD_CONFIG + 12'(4 * $urandom_range(0, HEADS - 1)),
+                       $urandom, rdata, response);
+          end
+        end
+      join
+    endtask
+
+    // The traffic left the core in a state that the bench does not track, so after
+    // presetn alone the buffer is cleared and every HEAD_CONFIG is rewritten.
+    static task settle_after_traffic(input bit core_reset);
+      wait_apb_ready("after the first reset");
+      if (core_reset) begin
+        expect_status(0, "rows after a core reset");
+        expect_register(ADDR_HEAD_STATE, 32'hFFFF_FFFF, 32'h0, "HEAD_STATE after a core reset");
+        expect_register(ADDR_ERROR, 32'h3, 32'h0, "ERROR after a core reset");
+        for (int h = 0; h < HEADS; h++) begin
+          expect_register(ADDR_HEAD_CONFIG + 12'(4 * h), 32'h00FF_FFFF, 32'h0, "HEAD_CONFIG after a core reset");
+        end
+      end else begin
+        for (int h = 0; h < HEADS; h++) write_config(h, ZERO_CONFIG);
+      end
+      apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
+      apb_write(ADDR_ERROR, 32'h3, RESP_OKAY);
+      rows_held = 0;
+      clear_expectations();
+    endtask
+
+    // An APB write, a kv row and a query are all offered from the first cycle after
+    // the release. The write goes to another head than the query, because a query
+    // takes its head's config at the moment it is forwarded.
+    static task first_cycle_accesses(input int write_head, input int query_head, input int rowset);
+      logic [31:0] rdata;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      int          new_config;
+      int          query_pair;
+      int          response;
+      int          candidates [$];
+      bit          query_taken;
+      bit          row_taken;
+
+      for (int p = 0; p < PAIRS; p++) if (pair_config[p] == head_config[query_head]) candidates.push_back(p);
+      query_pair = candidates[$urandom_range(0, candidates.size() - 1)];
+      new_config = (head_config[write_head] + 1 + $urandom_range(0, 14)) % 16;
+      old_value = config_value[head_config[write_head]];
+      new_value = config_value[new_config];
+
+      fork
+        begin
+          while (apb_busy) @(posedge pclk);
+          apb_busy = 1'b1;
+          apb_psel = 1'b1;
+          apb_penable = 1'b0;
+          apb_pwrite = 1'b1;
+          apb_paddr = ADDR_HEAD_CONFIG + 12'(4 * write_head);
+          apb_pwdata = new_value;
+          @(posedge pclk);
+          #(APB_DRIVE_NS);
+          apb_penable = 1'b1;
+          response = RESP_ABORTED;
+          for (int i = 0; i < APB_TIMEOUT; i++) begin
+            @(posedge pclk);
+            if (apb_pready) begin
+              response = apb_pslverr ? RESP_ERROR : RESP_OKAY;
+              break;
+            end
+          end
+          #(APB_DRIVE_NS);
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          apb_busy = 1'b0;
+          if (response == RESP_ABORTED) fail("first APB access after the reset never completed");
+        end
+        begin
+          kv_row(rowset, rows_held, row_taken);
+        end
+        begin
+          qry_send(query_head, pair_query[query_pair], 1'b0, query_taken);
+        end
+      join
+      if (!row_taken) fail("first kv row after the reset was not taken");
+      if (!query_taken) fail("first query after the reset was not taken");
+      rows_held++;
+      rowset_held = rowset;
+      pair_sent[query_head] = query_pair;
+
+      wait_apb_ready("after a swept reset");
+      apb_read(ADDR_HEAD_CONFIG + 12'(4 * write_head), rdata);
+      if (response == RESP_OKAY) begin
+        if (rdata[23:0] !== new_value[23:0]) fail($sformatf("HEAD_CONFIG write answered OKAY but reads %08h", rdata));
+        head_config[write_head] = new_config;
+      end else if (rdata[23:0] !== old_value[23:0]) begin
+        fail($sformatf("HEAD_CONFIG write answered PSLVERR but reads %08h, was %08h", rdata, old_value));
+      end
+    endtask
+
+    // One point of the sweep. A START is written and the reset begins `offset`
+    // clk_core edges after its setup phase is driven, or with no access in flight.
+    // Afterwards a fresh buffer is scanned whose first row and query were offered
+    // in the first cycle after the release.
+    static task reset_point(input bit core, input bit apb, input int offset, input bit with_start);
+      int             response;
+      int             head_a;
+      int             head_b;
+      int             head_c;
+      logic [15:0]    mask;
+      int             rowset;
+      int             setups;
+
+      head_a = offset % HEADS;
+      head_b = (offset + 5) % HEADS;
+      head_c = (offset + 10) % HEADS;
+      rowset = offset % RANDOM_ROWSETS;
+      mask = 16'((1 << head_a) | (1 << head_b));
+      response = RESP_ABORTED;
+
+      apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
+      rows_held = 0;
+      kv_load(rowset, 0, 8);
+      load_query(head_a, (16 * (offset % 3) + head_a) % 48);
+      load_query(head_b, 64 + offset % 16);
+      wait_head_state(head_b, HEAD_LOADED, 4, "before the swept START");
+
+      setups = apb_setups;
+      fork
+        begin
+          if (with_start) start_heads(mask, START_SWEPT, response);
+        end
+        begin
+          if (with_start) begin
+            wait (apb_setups != setups);
+            repeat (offset) @(posedge clk_core);
+          end else begin
+            wait_cycles(offset);
+          end
+          #(0.37 * core_period_ns);
+          assert_resets(core, apb);
+          #(RESET_MIN_NS);
+          release_resets(core, apb);
+          if (core) settle_core_reset();
+          first_cycle_accesses(head_a, head_c, rowset);
+        end
+      join
+      if (with_start) begin
+        swept_responses[response]++;
+        settle_start(mask, response, core);
+      end
+
+      wait_results(DRAIN_LIMIT + 100, "results of the swept START");
+      wait_irq(200, "irq of the swept START");
+      acknowledge_irq();
+
+      if (core) kv_load(rowset, 1, 7);
+      if (rows_held != (core ? 8 : 9)) fail($sformatf("bench: %0d rows after the reset point", rows_held));
+      expect_status(rows_held, "rows after the reset point");
+      load_query(head_a, (16 * ((offset + 1) % 3) + head_a) % 48);
+      start_heads(16'((1 << head_a) | (1 << head_c)), START_OK, response);
+      wait_irq(300, "scan after the reset point");
+      wait_results(DRAIN_LIMIT, "drain after the reset point");
+      acknowledge_irq();
+    endtask
+
+    // A HEAD_CONFIG write is cut by the reset instead of a START, because a replay
+    // of a write after a core reset shows in the register. After a core reset the
+    // register must read its reset value whatever the answer was.
+    static task config_point(input bit core, input bit apb, input int offset);
+      logic [31:0] rdata;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      int          new_config;
+      int          head;
+      int          response;
+      int          setups;
+
+      head = (offset * 7) % HEADS;
+      new_config = (head_config[head] + 1 + offset % 14) % 16;
+      old_value = config_value[head_config[head]];
+      new_value = config_value[new_config];
+      setups = apb_setups;
+      response = RESP_ABORTED;
+      fork
+        apb_access(1'b1, ADDR_HEAD_CONFIG + 12'(4 * head), new_value, rdata, response);
+        begin
           wait (apb_setups != setups);
           repeat (offset) @(posedge clk_core);
-        end else begin
-          wait_cycles(offset);
+          #(0.37 * core_period_ns);
+          pulse_resets(core, apb);
         end
-        #(0.37 * core_period_ns);
-        assert_resets(core, apb);
-        #(RESET_MIN_NS);
-        release_resets(core, apb);
-        if (core) settle_core_reset();
-        first_cycle_accesses(head_a, head_c, rowset);
+      join
+      config_responses[response]++;
+      wait_apb_ready("after a reset in a HEAD_CONFIG write");
+      wait_cycles(40);
+      apb_read(ADDR_HEAD_CONFIG + 12'(4 * head), rdata);
+      if (core) begin
+        if (rdata[23:0] !== 24'd0) fail($sformatf("HEAD_CONFIG %0d reads %06h after a core reset (answer %0d)", head, rdata[23:0], response));
+      end else if (response == RESP_OKAY && rdata[23:0] !== new_value[23:0]) begin
+        fail($sformatf("HEAD_CONFIG %0d write answered OKAY but reads %06h", head, rdata[23:0]));
+      end else if (response == RESP_ERROR && rdata[23:0] !== old_value[23:0]) begin
+        fail($sformatf("HEAD_CONFIG %0d write answered PSLVERR but reads %06h", head, rdata[23:0]));
+      end else if (rdata[23:0] !== new_value[23:0] && rdata[23:0] !== old_value[23:0]) begin
+        fail($sformatf("HEAD_CONFIG %0d reads %06h after a cut-off write", head, rdata[23:0]));
       end
-    join
-    if (with_start) begin
-      swept_responses[response]++;
-      settle_start(mask, response, core);
-    end
+      if (!core) head_config[head] = rdata[23:0] === new_value[23:0] ? new_config : head_config[head];
+    endtask
 
-    wait_results(DRAIN_LIMIT + 100, "results of the swept START");
-    wait_irq(200, "irq of the swept START");
-    acknowledge_irq();
+    // RUNS 6 TO 8: RESETS
+    static task test_reset(input bit core, input bit apb);
+      int     handshake;
+      int     response;
 
-    if (core) kv_load(rowset, 1, 7);
-    if (rows_held != (core ? 8 : 9)) fail($sformatf("bench: %0d rows after the reset point", rows_held));
-    expect_status(rows_held, "rows after the reset point");
-    load_query(head_a, (16 * ((offset + 1) % 3) + head_a) % 48);
-    start_heads(16'((1 << head_a) | (1 << head_c)), START_OK, response);
-    wait_irq(300, "scan after the reset point");
-    wait_results(DRAIN_LIMIT, "drain after the reset point");
-    acknowledge_irq();
-  endtask
+      traffic_stop = 1'b0;
+      fork
+        random_traffic();
+        begin
+          wait_cycles($urandom_range(20, 400));
+          traffic_stop = 1'b1;
+          pulse_resets(core, apb);
+        end
+      join
+      settle_after_traffic(core);
 
-  // A HEAD_CONFIG write is cut by the reset instead of a START, because a replay
-  // of a write after a core reset shows in the register. After a core reset the
-  // register must read its reset value whatever the answer was.
-  task automatic config_point(input bit core, input bit apb, input int offset);
-    logic [31:0] rdata;
-    logic [31:0] old_value;
-    logic [31:0] new_value;
-    int          new_config;
-    int          head;
-    int          response;
-    int          setups;
+      write_config(0, 0);
+      kv_load(0, 0, 8);
+      load_query(0, 0);
+      wait_head_state(0, HEAD_LOADED, 4, "reference START");
+      start_heads(16'h0001, START_OK, response);
+      handshake = int'(core_cycle - apb_setup_cycle);
+      note($sformatf("START handshake spans %0d clk_core cycles", handshake));
+      wait_irq(300, "reference scan");
+      wait_results(DRAIN_LIMIT, "reference drain");
+      acknowledge_irq();
 
-    head = (offset * 7) % HEADS;
-    new_config = (head_config[head] + 1 + offset % 14) % 16;
-    old_value = config_value[head_config[head]];
-    new_value = config_value[new_config];
-    setups = apb_setups;
-    response = RESP_ABORTED;
-    fork
-      apb_access(1'b1, ADDR_HEAD_CONFIG + 12'(4 * head), new_value, rdata, response);
-      begin
-        wait (apb_setups != setups);
-        repeat (offset) @(posedge clk_core);
-        #(0.37 * core_period_ns);
-        pulse_resets(core, apb);
+      for (int offset = 0; offset <= handshake + 1; offset++) reset_point(core, apb, offset, 1'b1);
+      for (int i = 0; i < sweep_extra; i++) reset_point(core, apb, $urandom_range(0, 40), 1'b0);
+      note($sformatf("swept START answers: %0d OKAY, %0d PSLVERR, %0d cut off",
+                     swept_responses[RESP_OKAY], swept_responses[RESP_ERROR], swept_responses[RESP_ABORTED]));
+      for (int offset = 0; offset <= handshake + 1; offset++) config_point(core, apb, offset);
+      note($sformatf("swept HEAD_CONFIG answers: %0d OKAY, %0d PSLVERR, %0d cut off",
+                     config_responses[RESP_OKAY], config_responses[RESP_ERROR], config_responses[RESP_ABORTED]));
+      figure("reset_points", 2 * (handshake + 2) + sweep_extra);
+    endtask
+
+    // RUN 9: FRAMING
+    static task send_fragment(input int beats, input bit last_on_final, input bit is_query, input int head);
+      bit taken;
+      for (int beat = 0; beat < beats; beat++) begin
+        if (is_query) qry_beat(head, {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom},
+                               last_on_final && beat == beats - 1, taken);
+        else kv_beat({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom},
+                     last_on_final && beat == beats - 1, taken);
+        if (!taken) fail("fragment beat not taken");
       end
-    join
-    config_responses[response]++;
-    wait_apb_ready("after a reset in a HEAD_CONFIG write");
-    wait_cycles(40);
-    apb_read(ADDR_HEAD_CONFIG + 12'(4 * head), rdata);
-    if (core) begin
-      if (rdata[23:0] !== 24'd0) fail($sformatf("HEAD_CONFIG %0d reads %06h after a core reset (answer %0d)", head, rdata[23:0], response));
-    end else if (response == RESP_OKAY && rdata[23:0] !== new_value[23:0]) begin
-      fail($sformatf("HEAD_CONFIG %0d write answered OKAY but reads %06h", head, rdata[23:0]));
-    end else if (response == RESP_ERROR && rdata[23:0] !== old_value[23:0]) begin
-      fail($sformatf("HEAD_CONFIG %0d write answered PSLVERR but reads %06h", head, rdata[23:0]));
-    end else if (rdata[23:0] !== new_value[23:0] && rdata[23:0] !== old_value[23:0]) begin
-      fail($sformatf("HEAD_CONFIG %0d reads %06h after a cut-off write", head, rdata[23:0]));
-    end
-    if (!core) head_config[head] = rdata[23:0] === new_value[23:0] ? new_config : head_config[head];
-  endtask
+    endtask
 
-  // RUNS 6 TO 8: RESETS
-  task automatic test_reset(input bit core, input bit apb);
-    int     handshake;
-    int     response;
+    // ERROR is cleared after the faulty beat and before the dropped ones, which
+    // must not set it again.
+    static task drop_query(input int head, input int dropped, input string what);
+      send_fragment(2, 1'b0, 1'b1, head);
+      expect_register(ADDR_ERROR, 32'h3, 32'h2, what);
+      apb_write(ADDR_ERROR, 32'h2, RESP_OKAY);
+      expect_register(ADDR_ERROR, 32'h3, 32'h0, what);
+      if (dropped > 1) send_fragment(dropped - 1, 1'b0, 1'b1, head);
+      send_fragment(1, 1'b1, 1'b1, (head + 3) % HEADS);
+      expect_register(ADDR_ERROR, 32'h3, 32'h0, {what, ", after the dropped beats"});
+    endtask
 
-    traffic_stop = 1'b0;
-    fork
-      random_traffic();
-      begin
-        wait_cycles($urandom_range(20, 400));
-        traffic_stop = 1'b1;
-        pulse_resets(core, apb);
+    static task test_framing();
+      int  response;
+      bit  taken;
+
+      for (int h = 0; h < HEADS; h++) write_config(h, h);
+
+      // clear and core reset between beats
+      send_fragment(2, 1'b0, 1'b0, 0);
+      apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
+      kv_load(1, 0, MAX_ROWS);
+      expect_status(MAX_ROWS, "1,024 rows after a clear between beats");
+      expect_register(ADDR_ERROR, 32'h1, 32'h0, "K/V framing error after a clear");
+      run_step(16'h0F0F, 16, SCAN_LIMIT + 200, "rows after a clear");
+
+      apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
+      rows_held = 0;
+      send_fragment(1, 1'b0, 1'b0, 0);
+      send_fragment(1, 1'b0, 1'b1, 5);
+      wait_cycles(3);
+      pulse_resets(1'b1, 1'b0);
+      wait_apb_ready("after a core reset between beats");
+      for (int h = 0; h < HEADS; h++) write_config(h, h);
+      kv_load(0, 0, MAX_ROWS);
+      expect_status(MAX_ROWS, "1,024 rows after a core reset between beats");
+      load_queries(16'hF0F0, 0);
+      expect_register(ADDR_ERROR, 32'h3, 32'h0, "framing errors after a core reset");
+      start_heads(16'hF0F0, START_OK, response);
+      wait_irq(SCAN_LIMIT + 200, "rows after a core reset");
+      wait_results(DRAIN_LIMIT, "rows after a core reset");
+
+      // short and long K/V fragments
+      apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
+      rows_held = 0;
+      kv_load(0, 0, 1);
+      send_fragment(1, 1'b1, 1'b0, 0);
+      expect_register(ADDR_ERROR, 32'h3, 32'h1, "kv_last on beat 1");
+      apb_write(ADDR_ERROR, 32'h1, RESP_OKAY);
+      kv_load(0, 1, 1);
+      send_fragment(2, 1'b1, 1'b0, 0);
+      expect_register(ADDR_ERROR, 32'h3, 32'h1, "kv_last on beat 2");
+      apb_write(ADDR_ERROR, 32'h1, RESP_OKAY);
+      kv_load(0, 2, 1);
+      send_fragment(3, 1'b0, 1'b0, 0);
+      expect_register(ADDR_ERROR, 32'h3, 32'h1, "beat 3 without kv_last");
+      apb_write(ADDR_ERROR, 32'h1, RESP_OKAY);
+      send_fragment(3, 1'b1, 1'b0, 0);
+      kv_load(0, 3, 1);
+      send_fragment(3, 1'b0, 1'b0, 0);
+      send_fragment(1, 1'b1, 1'b0, 0);
+      apb_write(ADDR_ERROR, 32'h1, RESP_OKAY);
+      kv_load(0, 4, 33);
+      expect_status(37, "rows after K/V fragments");
+      expect_register(ADDR_ERROR, 32'h3, 32'h0, "good rows after K/V fragments");
+
+      // short and long query fragments
+      send_fragment(1, 1'b1, 1'b1, 1);
+      expect_register(ADDR_ERROR, 32'h3, 32'h2, "qry_last on beat 1");
+      expect_register(ADDR_HEAD_STATE, 32'h0000_000C, 32'h0, "head 1 after a query fragment");
+      apb_write(ADDR_ERROR, 32'h2, RESP_OKAY);
+      load_query(1, 1);
+      send_fragment(2, 1'b0, 1'b1, 10);
+      expect_register(ADDR_ERROR, 32'h3, 32'h2, "beat 2 without qry_last");
+      apb_write(ADDR_ERROR, 32'h2, RESP_OKAY);
+      qry_send(9, 40, 1'b0, taken);
+      load_query(2, 2);
+      load_query(3, 3);
+      send_fragment(2, 1'b0, 1'b1, 11);
+      send_fragment(1, 1'b1, 1'b1, 11);
+      apb_write(ADDR_ERROR, 32'h2, RESP_OKAY);
+      load_query(4, 4);
+      expect_register(ADDR_ERROR, 32'h3, 32'h0, "good queries after query fragments");
+      expect_register(ADDR_HEAD_STATE, 32'hFFFF_FFFF, 32'h0000_0154, "heads 1 to 4 loaded, dropped queries not");
+
+      out_ready_mode = 1;
+      start_heads(16'h001E, START_OK, response);
+      wait_irq(400, "rows after fragments");
+      wait_results(4 * DRAIN_LIMIT, "rows after fragments");
+      out_ready_mode = 0;
+
+      // query faults while dropping
+      drop_query(6, 1, "drop ended by its first beat");
+      drop_query(9, 3, "drop over three beats");
+      expect_register(ADDR_HEAD_STATE, 32'h000C_3000, 32'h0, "heads 6 and 9 after dropped queries");
+      load_query(6, 6);
+      load_query(9, 9);
+      acknowledge_irq();
+      start_heads(16'h0240, START_OK, response);
+      wait_irq(400, "queries after a drop");
+      wait_results(DRAIN_LIMIT, "queries after a drop");
+    endtask
+
+    // RUN 10: QUERY BUFFER
+    static task check_ready_ignores_head();
+      logic       held;
+      logic [3:0] head;
+      @(posedge clk_core);
+      #(0.3 * core_period_ns);
+      held = qry_ready;
+      head = qry_head;
+      for (int h = 0; h < HEADS; h++) begin
+        qry_head = 4'(h);
+        #(0.03 * core_period_ns);
+        if (qry_ready !== held) fail($sformatf("qry_ready followed qry_head = %0d within a cycle", h));
       end
-    join
-    settle_after_traffic(core);
+      qry_head = head;
+    endtask
 
-    write_config(0, 0);
-    kv_load(0, 0, 8);
-    load_query(0, 0);
-    wait_head_state(0, HEAD_LOADED, 4, "reference START");
-    start_heads(16'h0001, START_OK, response);
-    handshake = int'(core_cycle - apb_setup_cycle);
-    note($sformatf("START handshake spans %0d clk_core cycles", handshake));
-    wait_irq(300, "reference scan");
-    wait_results(DRAIN_LIMIT, "reference drain");
-    acknowledge_irq();
+    static task test_qbuf();
+      int  response;
+      bit  taken;
 
-    for (int offset = 0; offset <= handshake + 1; offset++) reset_point(core, apb, offset, 1'b1);
-    for (int i = 0; i < sweep_extra; i++) reset_point(core, apb, $urandom_range(0, 40), 1'b0);
-    note($sformatf("swept START answers: %0d OKAY, %0d PSLVERR, %0d cut off",
-                   swept_responses[RESP_OKAY], swept_responses[RESP_ERROR], swept_responses[RESP_ABORTED]));
-    for (int offset = 0; offset <= handshake + 1; offset++) config_point(core, apb, offset);
-    note($sformatf("swept HEAD_CONFIG answers: %0d OKAY, %0d PSLVERR, %0d cut off",
-                   config_responses[RESP_OKAY], config_responses[RESP_ERROR], config_responses[RESP_ABORTED]));
-    figure("reset_points", 2 * (handshake + 2) + sweep_extra);
-  endtask
+      for (int h = 0; h < 4; h++) write_config(h, h);
+      kv_load(0, 0, 37);
+      out_ready_mode = 2;
+      load_query(0, 0);
+      start_heads(16'h0001, START_OK, response);
+      check_ready_ignores_head();
 
-  // RUN 9: FRAMING
-  task automatic send_fragment(input int beats, input bit last_on_final, input bit is_query, input int head);
-    bit taken;
-    for (int beat = 0; beat < beats; beat++) begin
-      if (is_query) qry_beat(head, {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom},
-                             last_on_final && beat == beats - 1, taken);
-      else kv_beat({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom},
-                   last_on_final && beat == beats - 1, taken);
-      if (!taken) fail("fragment beat not taken");
-    end
-  endtask
+      qry_send(0, pair_query[16], 1'b1, taken);
+      if (!taken) fail("query for a scanning head was not buffered");
+      wait_cycles(2);
+      if (qry_ready) fail("qry_ready high with a query buffered for a scanning head");
 
-  // ERROR is cleared after the faulty beat and before the dropped ones, which
-  // must not set it again.
-  task automatic drop_query(input int head, input int dropped, input string what);
-    send_fragment(2, 1'b0, 1'b1, head);
-    expect_register(ADDR_ERROR, 32'h3, 32'h2, what);
-    apb_write(ADDR_ERROR, 32'h2, RESP_OKAY);
-    expect_register(ADDR_ERROR, 32'h3, 32'h0, what);
-    if (dropped > 1) send_fragment(dropped - 1, 1'b0, 1'b1, head);
-    send_fragment(1, 1'b1, 1'b1, (head + 3) % HEADS);
-    expect_register(ADDR_ERROR, 32'h3, 32'h0, {what, ", after the dropped beats"});
-  endtask
+      fork
+        begin
+          qry_send(1, pair_query[1], 1'b0, taken);
+        end
+        begin
+          wait_irq(400, "scan with a query buffered");
+          wait_cycles(100);
+          if (qry_ready) fail("qry_ready high while head 0 holds its result");
+          check_ready_ignores_head();
+          expect_register(ADDR_HEAD_STATE, 32'hF, 32'h3, "head 0 result pending, head 1 idle");
+          out_ready_mode = 0;
+        end
+      join
+      pair_sent[1] = 1;
+      pair_sent[0] = 16;
+      wait_results(DRAIN_LIMIT, "head 0 with a query buffered");
+      wait_head_state(1, HEAD_LOADED, 4, "queued query");
+      expect_register(ADDR_HEAD_STATE, 32'hF, 32'h5, "heads 0 and 1 loaded");
 
-  task automatic test_framing();
-    int  response;
-    bit  taken;
+      check_ready_ignores_head();
 
-    for (int h = 0; h < HEADS; h++) write_config(h, h);
+      load_query(2, 2);
+      load_query(2, 18);
+      write_config(3, 3);
+      load_query(3, 3);
+      wait_head_state(3, HEAD_LOADED, 4, "head 3 loaded");
+      write_config(3, 17);
+      acknowledge_irq();
+      start_heads(16'h000F, START_OK, response);
+      wait_irq(400, "queries from the buffer");
+      wait_results(DRAIN_LIMIT, "queries from the buffer");
+    endtask
 
-    // clear and core reset between beats
-    send_fragment(2, 1'b0, 1'b0, 0);
-    apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
-    kv_load(1, 0, MAX_ROWS);
-    expect_status(MAX_ROWS, "1,024 rows after a clear between beats");
-    expect_register(ADDR_ERROR, 32'h1, 32'h0, "K/V framing error after a clear");
-    run_step(16'h0F0F, 16, SCAN_LIMIT + 200, "rows after a clear");
+    // RUN 11: BEATS DURING SCANS
+    // Query and start beats take a group bus ahead of rows, so they are sent while
+    // other heads of the same group, and of other groups, are scanning. Two heads
+    // of one group out of phase share its bus, so only the total time is bounded.
+    static task test_midscan();
+      int     response;
+      longint first_start;
+      int     order [HEADS] = '{15, 11, 7, 3, 13, 9, 5, 1, 12, 8, 4, 0, 14, 10, 6, 2};
 
-    apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
-    rows_held = 0;
-    send_fragment(1, 1'b0, 1'b0, 0);
-    send_fragment(1, 1'b0, 1'b1, 5);
-    wait_cycles(3);
-    pulse_resets(1'b1, 1'b0);
-    wait_apb_ready("after a core reset between beats");
-    for (int h = 0; h < HEADS; h++) write_config(h, h);
-    kv_load(0, 0, MAX_ROWS);
-    expect_status(MAX_ROWS, "1,024 rows after a core reset between beats");
-    load_queries(16'hF0F0, 0);
-    expect_register(ADDR_ERROR, 32'h3, 32'h0, "framing errors after a core reset");
-    start_heads(16'hF0F0, START_OK, response);
-    wait_irq(SCAN_LIMIT + 200, "rows after a core reset");
-    wait_results(DRAIN_LIMIT, "rows after a core reset");
+      for (int h = 0; h < HEADS; h++) write_config(h, h);
+      kv_load(1, 0, MAX_ROWS);
 
-    // short and long K/V fragments
-    apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
-    rows_held = 0;
-    kv_load(0, 0, 1);
-    send_fragment(1, 1'b1, 1'b0, 0);
-    expect_register(ADDR_ERROR, 32'h3, 32'h1, "kv_last on beat 1");
-    apb_write(ADDR_ERROR, 32'h1, RESP_OKAY);
-    kv_load(0, 1, 1);
-    send_fragment(2, 1'b1, 1'b0, 0);
-    expect_register(ADDR_ERROR, 32'h3, 32'h1, "kv_last on beat 2");
-    apb_write(ADDR_ERROR, 32'h1, RESP_OKAY);
-    kv_load(0, 2, 1);
-    send_fragment(3, 1'b0, 1'b0, 0);
-    expect_register(ADDR_ERROR, 32'h3, 32'h1, "beat 3 without kv_last");
-    apb_write(ADDR_ERROR, 32'h1, RESP_OKAY);
-    send_fragment(3, 1'b1, 1'b0, 0);
-    kv_load(0, 3, 1);
-    send_fragment(3, 1'b0, 1'b0, 0);
-    send_fragment(1, 1'b1, 1'b0, 0);
-    apb_write(ADDR_ERROR, 32'h1, RESP_OKAY);
-    kv_load(0, 4, 33);
-    expect_status(37, "rows after K/V fragments");
-    expect_register(ADDR_ERROR, 32'h3, 32'h0, "good rows after K/V fragments");
+      load_query(12, 12);
+      start_heads(16'h1000, START_OK, response);
+      first_start = start_access_cycle;
+      load_query(1, 1);
+      start_heads(16'h0002, START_OK, response);
+      load_query(0, 16);
+      start_heads(16'h0001, START_OK, response);
+      load_query(4, 20);
+      load_query(8, 24);
+      start_heads(16'h0110, START_OK, response);
 
-    // short and long query fragments
-    send_fragment(1, 1'b1, 1'b1, 1);
-    expect_register(ADDR_ERROR, 32'h3, 32'h2, "qry_last on beat 1");
-    expect_register(ADDR_HEAD_STATE, 32'h0000_000C, 32'h0, "head 1 after a query fragment");
-    apb_write(ADDR_ERROR, 32'h2, RESP_OKAY);
-    load_query(1, 1);
-    send_fragment(2, 1'b0, 1'b1, 10);
-    expect_register(ADDR_ERROR, 32'h3, 32'h2, "beat 2 without qry_last");
-    apb_write(ADDR_ERROR, 32'h2, RESP_OKAY);
-    qry_send(9, 40, 1'b0, taken);
-    load_query(2, 2);
-    load_query(3, 3);
-    send_fragment(2, 1'b0, 1'b1, 11);
-    send_fragment(1, 1'b1, 1'b1, 11);
-    apb_write(ADDR_ERROR, 32'h2, RESP_OKAY);
-    load_query(4, 4);
-    expect_register(ADDR_ERROR, 32'h3, 32'h0, "good queries after query fragments");
-    expect_register(ADDR_HEAD_STATE, 32'hFFFF_FFFF, 32'h0000_0154, "heads 1 to 4 loaded, dropped queries not");
+      out_ready_mode = 1;
+      wait_irq(2 * MAX_ROWS + 600, "scans with beats in between");
+      figure("midscan_cycles", irq_rise_cycle - first_start);
+      wait_results(4 * DRAIN_LIMIT, "scans with beats in between");
+      out_ready_mode = 0;
+      acknowledge_irq();
 
-    out_ready_mode = 1;
-    start_heads(16'h001E, START_OK, response);
-    wait_irq(400, "rows after fragments");
-    wait_results(4 * DRAIN_LIMIT, "rows after fragments");
-    out_ready_mode = 0;
+      // lone head over every bank
+      apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
+      rows_held = 0;
+      kv_load(0, 0, 9);
+      load_query(5, 5);
+      start_heads(16'h0020, START_OK, response);
+      wait_irq(300, "lone head over nine rows");
+      wait_results(DRAIN_LIMIT, "lone head over nine rows");
 
-    // query faults while dropping
-    drop_query(6, 1, "drop ended by its first beat");
-    drop_query(9, 3, "drop over three beats");
-    expect_register(ADDR_HEAD_STATE, 32'h000C_3000, 32'h0, "heads 6 and 9 after dropped queries");
-    load_query(6, 6);
-    load_query(9, 9);
-    acknowledge_irq();
-    start_heads(16'h0240, START_OK, response);
-    wait_irq(400, "queries after a drop");
-    wait_results(DRAIN_LIMIT, "queries after a drop");
-  endtask
+      // heads started one by one, groups interleaved
+      // Each group then holds rows at up to four levels, so that its second-pass
+      // candidates must choose between tiles whose rows share a bank. No bound of
+      // the specification covers this order, so only the results and a hang limit
+      // are checked.
+      acknowledge_irq();
+      apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
+      rows_held = 0;
+      kv_load(0, 0, MAX_ROWS);
+      load_queries(16'hFFFF, 0);
+      foreach (order[i]) begin
+        start_heads(16'(1 << order[i]), START_OK, response);
+        if (i == 0) first_start = start_access_cycle;
+      end
+      wait_irq(2 * PHASE_LIMIT, "interleaved starts");
+      figure("interleaved_cycles", irq_rise_cycle - first_start);
+      wait_results(4 * DRAIN_LIMIT, "interleaved starts");
+    endtask
 
-  // RUN 10: QUERY BUFFER
-  task automatic check_ready_ignores_head();
-    logic       held;
-    logic [3:0] head;
-    @(posedge clk_core);
-    #(0.3 * core_period_ns);
-    held = qry_ready;
-    head = qry_head;
-    for (int h = 0; h < HEADS; h++) begin
-      qry_head = 4'(h);
-      #(0.03 * core_period_ns);
-      if (qry_ready !== held) fail($sformatf("qry_ready followed qry_head = %0d within a cycle", h));
-    end
-    qry_head = head;
-  endtask
+    // RUN 12: ARBITRATION ORDER
+    // Heads started by separate STARTs, more than 64 rows apart, are ordered by
+    // the round-robin rules. Each part sets up one such decision, at a bank and
+    // in a group, and the result times must follow the model to the cycle.
+    static task test_arbitration();
+      longint first_execute;
+      longint execute;
+      longint complete;
+      int     residue;
+      bit     taken;
 
-  task automatic test_qbuf();
-    int  response;
-    bit  taken;
+      for (int h = 0; h < HEADS; h++) write_config(h, h);
+      kv_load(1, 0, MAX_ROWS);
+      model_reset();
+      model_on = 1'b1;
 
-    for (int h = 0; h < 4; h++) write_config(h, h);
-    kv_load(0, 0, 37);
-    out_ready_mode = 2;
-    load_query(0, 0);
-    start_heads(16'h0001, START_OK, response);
-    check_ready_ignores_head();
-
-    qry_send(0, pair_query[16], 1'b1, taken);
-    if (!taken) fail("query for a scanning head was not buffered");
-    wait_cycles(2);
-    if (qry_ready) fail("qry_ready high with a query buffered for a scanning head");
-
-    fork
-      begin
+      // BANK ROUND ROBIN
+      // Heads 0 and 12 stream alone on their buses. Query beats for head 1 hold
+      // group 0 for a cycle each, until the rows of the two heads lie one apart
+      // modulo 4. One more beat then makes both groups offer rows of bank 2 in
+      // the next cycle, more than 64 apart. Group 0 offered nothing in the cycle
+      // before, which the bank rule counts as row 0, so the round-robin pointer
+      // of bank 2, still at 0 from reset, decides for group 3.
+      load_query(0, 0);
+      load_query(12, 12);
+      wait_start_point(0, 1, 0, first_execute);
+      start_at(16'h0001, first_execute);
+      wait_start_point(first_execute + 72, 1, 0, execute);
+      start_at(16'h1000, execute);
+      wait_past(execute + 90);
+      while ((model_served[0] - model_served[12]) % 4 != 1) begin
         qry_send(1, pair_query[1], 1'b0, taken);
+        model_query(1, core_cycle - 1, 1'b0);
+        wait_cycles(12);
+        @(negedge clk_core);
       end
-      begin
-        wait_irq(400, "scan with a query buffered");
-        wait_cycles(100);
-        if (qry_ready) fail("qry_ready high while head 0 holds its result");
-        check_ready_ignores_head();
-        expect_register(ADDR_HEAD_STATE, 32'hF, 32'h3, "head 0 result pending, head 1 idle");
-        out_ready_mode = 0;
-      end
-    join
-    pair_sent[1] = 1;
-    pair_sent[0] = 16;
-    wait_results(DRAIN_LIMIT, "head 0 with a query buffered");
-    wait_head_state(1, HEAD_LOADED, 4, "queued query");
-    expect_register(ADDR_HEAD_STATE, 32'hF, 32'h5, "heads 0 and 1 loaded");
-
-    check_ready_ignores_head();
-
-    load_query(2, 2);
-    load_query(2, 18);
-    write_config(3, 3);
-    load_query(3, 3);
-    wait_head_state(3, HEAD_LOADED, 4, "head 3 loaded");
-    write_config(3, 17);
-    acknowledge_irq();
-    start_heads(16'h000F, START_OK, response);
-    wait_irq(400, "queries from the buffer");
-    wait_results(DRAIN_LIMIT, "queries from the buffer");
-  endtask
-
-  // RUN 11: BEATS DURING SCANS
-  // Query and start beats take a group bus ahead of rows, so they are sent while
-  // other heads of the same group, and of other groups, are scanning. Two heads
-  // of one group out of phase share its bus, so only the total time is bounded.
-  task automatic test_midscan();
-    int     response;
-    longint first_start;
-    int     order [HEADS] = '{15, 11, 7, 3, 13, 9, 5, 1, 12, 8, 4, 0, 14, 10, 6, 2};
-
-    for (int h = 0; h < HEADS; h++) write_config(h, h);
-    kv_load(1, 0, MAX_ROWS);
-
-    load_query(12, 12);
-    start_heads(16'h1000, START_OK, response);
-    first_start = start_access_cycle;
-    load_query(1, 1);
-    start_heads(16'h0002, START_OK, response);
-    load_query(0, 16);
-    start_heads(16'h0001, START_OK, response);
-    load_query(4, 20);
-    load_query(8, 24);
-    start_heads(16'h0110, START_OK, response);
-
-    out_ready_mode = 1;
-    wait_irq(2 * MAX_ROWS + 600, "scans with beats in between");
-    figure("midscan_cycles", irq_rise_cycle - first_start);
-    wait_results(4 * DRAIN_LIMIT, "scans with beats in between");
-    out_ready_mode = 0;
-    acknowledge_irq();
-
-    // lone head over every bank
-    apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
-    rows_held = 0;
-    kv_load(0, 0, 9);
-    load_query(5, 5);
-    start_heads(16'h0020, START_OK, response);
-    wait_irq(300, "lone head over nine rows");
-    wait_results(DRAIN_LIMIT, "lone head over nine rows");
-
-    // heads started one by one, groups interleaved
-    // Each group then holds rows at up to four levels, so that its second-pass
-    // candidates must choose between tiles whose rows share a bank. No bound of
-    // the specification covers this order, so only the results and a hang limit
-    // are checked.
-    acknowledge_irq();
-    apb_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
-    rows_held = 0;
-    kv_load(0, 0, MAX_ROWS);
-    load_queries(16'hFFFF, 0);
-    foreach (order[i]) begin
-      start_heads(16'(1 << order[i]), START_OK, response);
-      if (i == 0) first_start = start_access_cycle;
-    end
-    wait_irq(2 * PHASE_LIMIT, "interleaved starts");
-    figure("interleaved_cycles", irq_rise_cycle - first_start);
-    wait_results(4 * DRAIN_LIMIT, "interleaved starts");
-  endtask
-
-  // RUN 12: ARBITRATION ORDER
-  // Heads started by separate STARTs, more than 64 rows apart, are ordered by
-  // the round-robin rules. Each part sets up one such decision, at a bank and
-  // in a group, and the result times must follow the model to the cycle.
-  task automatic test_arbitration();
-    longint first_execute;
-    longint execute;
-    longint complete;
-    int     residue;
-    bit     taken;
-
-    for (int h = 0; h < HEADS; h++) write_config(h, h);
-    kv_load(1, 0, MAX_ROWS);
-    model_reset();
-    model_on = 1'b1;
-
-    // BANK ROUND ROBIN
-    // Heads 0 and 12 stream alone on their buses. Query beats for head 1 hold
-    // group 0 for a cycle each, until the rows of the two heads lie one apart
-    // modulo 4. One more beat then makes both groups offer rows of bank 2 in
-    // the next cycle, more than 64 apart. Group 0 offered nothing in the cycle
-    // before, which the bank rule counts as row 0, so the round-robin pointer
-    // of bank 2, still at 0 from reset, decides for group 3.
-    load_query(0, 0);
-    load_query(12, 12);
-    wait_start_point(0, 1, 0, first_execute);
-    start_at(16'h0001, first_execute);
-    wait_start_point(first_execute + 72, 1, 0, execute);
-    start_at(16'h1000, execute);
-    wait_past(execute + 90);
-    while ((model_served[0] - model_served[12]) % 4 != 1) begin
+      complete = core_cycle + 4 + (4 - model_served[0] % 4) % 4;
+      wait_past(complete - 3);
+      model_query(1, complete, 1'b0);
       qry_send(1, pair_query[1], 1'b0, taken);
-      model_query(1, core_cycle - 1, 1'b0);
-      wait_cycles(12);
-      @(negedge clk_core);
-    end
-    complete = core_cycle + 4 + (4 - model_served[0] % 4) % 4;
-    wait_past(complete - 3);
-    model_query(1, complete, 1'b0);
-    qry_send(1, pair_query[1], 1'b0, taken);
-    pair_sent[1] = 1;
-    if (!taken || core_cycle != complete + 1) fail($sformatf("bench: query for head 1 completed at %0d, planned %0d", core_cycle - 1, complete));
-    wait_irq(3 * MAX_ROWS, "bank round robin");
-    wait_results(DRAIN_LIMIT, "bank round robin");
-    if (model_rotations[2] != 1 || model_bank_pointer[2] != 3) begin
-      fail("bench: heads 0 and 12 did not meet once at bank 2 under the round-robin rule");
-    end
-    check_finish(16'h1001, "bank round robin");
-    acknowledge_irq();
-
-    // GROUP ROUND ROBIN
-    // Heads 5 and 6 share the bus of group 1 in turn, more than 64 rows apart.
-    // A START for head 4 executes at the edge at which a query for head 7
-    // completes, so the start beat and the held query take the bus in two
-    // cycles in a row. The bus carried head 5 last, so head 6 goes next.
-    load_query(4, 4);
-    load_query(5, 5);
-    load_query(6, 6);
-    wait_start_point(0, 1, 0, first_execute);
-    start_at(16'h0020, first_execute);
-    wait_start_point(first_execute + 80, 1, 0, execute);
-    start_at(16'h0040, execute);
-    wait_past(execute + 200);
-    residue = model_bus_head[1] == 5 ? int'(core_cycle % 2) : int'((core_cycle - 1) % 2);
-    wait_start_point(execute + 200, 2, residue, execute);
-    model_query(7, execute, 1'b1);
-    fork
-      start_at(16'h0010, execute);
-      begin
-        wait_past(execute - 3);
-        qry_send(7, pair_query[7], 1'b0, taken);
-        if (!taken || core_cycle != execute + 1) fail($sformatf("bench: query for head 7 completed at %0d, planned %0d", core_cycle - 1, execute));
-        wait_past(execute + 1);
-        if (model_bus_head[1] != 5) fail($sformatf("bench: bus 1 carried head %0d before the two beats", model_bus_head[1]));
-        wait_past(execute + 4);
-        if (model_bus_head[1] != 6) fail($sformatf("bench: bus 1 carried head %0d after the two beats", model_bus_head[1]));
+      pair_sent[1] = 1;
+      if (!taken || core_cycle != complete + 1) fail($sformatf("bench: query for head 1 completed at %0d, planned %0d", core_cycle - 1, complete));
+      wait_irq(3 * MAX_ROWS, "bank round robin");
+      wait_results(DRAIN_LIMIT, "bank round robin");
+      if (model_rotations[2] != 1 || model_bank_pointer[2] != 3) begin
+        fail("bench: heads 0 and 12 did not meet once at bank 2 under the round-robin rule");
       end
-    join
-    pair_sent[7] = 7;
-    wait_irq(4 * MAX_ROWS, "group round robin");
-    wait_results(DRAIN_LIMIT, "group round robin");
-    check_finish(16'h0070, "group round robin");
+      check_finish(16'h1001, "bank round robin");
+      acknowledge_irq();
+
+      // GROUP ROUND ROBIN
+      // Heads 5 and 6 share the bus of group 1 in turn, more than 64 rows apart.
+      // A START for head 4 executes at the edge at which a query for head 7
+      // completes, so the start beat and the held query take the bus in two
+      // cycles in a row. The bus carried head 5 last, so head 6 goes next.
+      load_query(4, 4);
+      load_query(5, 5);
+      load_query(6, 6);
+      wait_start_point(0, 1, 0, first_execute);
+      start_at(16'h0020, first_execute);
+      wait_start_point(first_execute + 80, 1, 0, execute);
+      start_at(16'h0040, execute);
+      wait_past(execute + 200);
+      residue = model_bus_head[1] == 5 ? int'(core_cycle % 2) : int'((core_cycle - 1) % 2);
+      wait_start_point(execute + 200, 2, residue, execute);
+      model_query(7, execute, 1'b1);
+      fork
+        start_at(16'h0010, execute);
+        begin
+          wait_past(execute - 3);
+          qry_send(7, pair_query[7], 1'b0, taken);
+          if (!taken || core_cycle != execute + 1) fail($sformatf("bench: query for head 7 completed at %0d, planned %0d", core_cycle - 1, execute));
+          wait_past(execute + 1);
+          if (model_bus_head[1] != 5) fail($sformatf("bench: bus 1 carried head %0d before the two beats", model_bus_head[1]));
+          wait_past(execute + 4);
+          if (model_bus_head[1] != 6) fail($sformatf("bench: bus 1 carried head %0d after the two beats", model_bus_head[1]));
+        end
+      join
+      pair_sent[7] = 7;
+      wait_irq(4 * MAX_ROWS, "group round robin");
+      wait_results(DRAIN_LIMIT, "group round robin");
+      check_finish(16'h0070, "group round robin");
+    endtask
+
+  endclass
+
+  // POWER-ON RESET
+  // The tiles' reset is a register of the top, so on the first edges after
+  // power-up each tile still runs from its random state with its reset
+  // released, and its protocol assertions fire on that state. They are off
+  // until the core reset has had eight edges to reach every tile, which is
+  // well inside the first reset pulse. Verilator supports no assertion control
+  // in a class, so this task is the one that stays in the module.
+  task automatic initial_reset();
+    steps::forget_core_state();
+    core_resetting = 1'b1;
+    $assertoff;
+    fork
+      begin
+        steps::wait_cycles(8);
+        if (rst_core_n !== 1'b0) steps::fail("assertions switched on after the first reset ended");
+        $asserton;
+      end
+    join_none
+    #(RESET_MIN_NS + 3.3);
+    presetn = 1'b1;
+    #(0.7 * core_period_ns);
+    rst_core_n = 1'b1;
+    steps::settle_core_reset();
+    steps::wait_cycles(10);
+    steps::wait_apb_ready("after power-on reset");
+    steps::expect_status(0, "after reset");
+    steps::expect_register(ADDR_HEAD_STATE, 32'hFFFF_FFFF, 32'h0, "HEAD_STATE after reset");
+    steps::expect_register(ADDR_IRQ_STATUS, 32'h1, 32'h0, "IRQ_STATUS after reset");
+    steps::expect_register(ADDR_ERROR, 32'h3, 32'h0, "ERROR after reset");
+    if (kv_ready !== 1'b1) steps::fail("kv_ready low after reset with no row held");
+    if (qry_ready !== 1'b1) steps::fail("qry_ready low after reset");
+    if (irq !== 1'b0) steps::fail("irq high after reset");
   endtask
 
   // MAIN
   initial begin
     int watchdog_cycles;
 
-    clear_expectations();
+    steps::clear_expectations();
     for (int h = 0; h < HEADS; h++) first_beat_cycle[h] = 0;
     for (int i = 0; i < 3; i++) begin
       swept_responses[i] = 0;
@@ -2081,8 +2098,8 @@ module xattn_top_tb;
     core_resetting = 1'b1;
     #0.002;
     void'($urandom(seed));
-    load_cases();
-    note($sformatf("test %s seed %0d clk_core %0.4f ns pclk phase %0.3f ns", test_name, seed, core_period_ns, pclk_phase_ns));
+    steps::load_cases();
+    steps::note($sformatf("test %s seed %0d clk_core %0.4f ns pclk phase %0.3f ns", test_name, seed, core_period_ns, pclk_phase_ns));
 
     case (test_name)
       "workload":     watchdog_cycles = 12000;
@@ -2099,35 +2116,35 @@ module xattn_top_tb;
     fork
       begin
         #(watchdog_cycles * core_period_ns);
-        fail($sformatf("watchdog: run still busy after %0d cycles", watchdog_cycles));
-        finish_bench();
+        steps::fail($sformatf("watchdog: run still busy after %0d cycles", watchdog_cycles));
+        steps::finish_bench();
       end
     join_none
 
     initial_reset();
     case (test_name)
-      "workload":     test_workload();
-      "phase":        test_phase();
-      "late":         test_late();
-      "backpressure": test_backpressure();
-      "emptyfull":    test_emptyfull();
-      "reset_core":   test_reset(1'b1, 1'b0);
-      "reset_apb":    test_reset(1'b0, 1'b1);
-      "reset_both":   test_reset(1'b1, 1'b1);
-      "framing":      test_framing();
-      "qbuf":         test_qbuf();
-      "midscan":      test_midscan();
-      "arbitration":  test_arbitration();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":     steps::test_workload();
+      "phase":        steps::test_phase();
+      "late":         steps::test_late();
+      "backpressure": steps::test_backpressure();
+      "emptyfull":    steps::test_emptyfull();
+      "reset_core":   steps::test_reset(1'b1, 1'b0);
+      "reset_apb":    steps::test_reset(1'b0, 1'b1);
+      "reset_both":   steps::test_reset(1'b1, 1'b1);
+      "framing":      steps::test_framing();
+      "qbuf":         steps::test_qbuf();
+      "midscan":      steps::test_midscan();
+      "arbitration":  steps::test_arbitration();
+      default:        steps::fail($sformatf("unknown test %s", test_name));
     endcase
 
-    wait_cycles(50);
+    steps::wait_cycles(50);
     for (int h = 0; h < HEADS; h++) begin
-      if (expected_job[h] >= 0) fail($sformatf("head %0d result still due at the end", h));
+      if (expected_job[h] >= 0) steps::fail($sformatf("head %0d result still due at the end", h));
     end
-    if (total_results == 0) fail("no result was checked");
-    note($sformatf("%0d results checked", total_results));
-    finish_bench();
+    if (total_results == 0) steps::fail("no result was checked");
+    steps::note($sformatf("%0d results checked", total_results));
+    steps::finish_bench();
   end
 
 endmodule
