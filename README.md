@@ -124,7 +124,11 @@ Closed at this commit:
   pointers) are caught by the bench's `arbitration` run, which checks each
   head's first result beat to the cycle against a model of the
   specification's arbitration rules (`runs/top_mutants.rst`). CI runs in
-  three lanes and passed on clean clones of `7b616a9` and `77f3147`.
+  three lanes and passed on a clean clone of `912679d` in 14.4 minutes,
+  with a clock tree building beside it. The top bench keeps its test steps
+  as static methods of one class, which Verilator compiles once instead of
+  inlining them into one coroutine, so it builds in 33 s instead of 769 s
+  with `make topbench-build`'s flags, with the same output in every run.
 * Hand-off views (`make handoff`, `runs/handoff_views.rst`): GDS, LEF,
   Liberty per corner with a slew and load limit on every pin, netlists with
   and without supplies, SPEF and an SDC per mode, read back in a fresh
@@ -186,17 +190,6 @@ Open:
   routed. The tile's own drop at that load is not measured: 0.33% at the
   bench's `random` run (25.7 mW), about 0.85% scaled, over its 0.5% share,
   with the two levels together under the specification's 3%.
-* CI took 53.7 minutes on `7b616a9` (about 16 before), on a machine busy
-  with two global routes. The top bench's C++ compile took 31 minutes:
-  Verilator puts the whole test sequence into one C++ coroutine of about
-  225,000 lines. Built side by side with `make topbench`'s flags, the
-  bench before the twelfth run compiled in 564 s and with it in 770 s. In
-  sign-off's own build on an idle machine (CI of `77f3147`) the compile
-  took 27 minutes in one gcc process, and that CI passed in 49.5 minutes,
-  inside the 180-minute limit but far over the 20-minute aim. Keeping the
-  test tasks apart with `no_inline_task` fails in Verilator (IMPURE, the
-  tasks use the bench's variables), so the bench must be restructured to
-  bring CI back to about 20 minutes.
 * The top's aspect ratio is 3.0:1 against about 3.5:1, a listed miss
   (Specification, Top outline).
 * Control mutants 92, 94 and 105 survive and are argued equivalent, not
