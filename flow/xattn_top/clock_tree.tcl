@@ -202,6 +202,13 @@ foreach branch $branches {
     set y [expr {$y > $centre_y ? $y - 2000 : $y + 2000}]
   }
   set net [clock_path clock_branch_$index $node_net $node_x $node_y $x $y start]
+
+  # A tile's chain ends in a repeater at the pin. On the tenth pass the wire
+  # of up to 120 um from the node into the pin read 90 ps and 299 ps of slew
+  # at global route, against 26 ps by the estimate.
+  if {$kind eq "tile"} {
+    set net [clock_buffer clock_branch_${index}_pin $::clock_repeater $x $y $net]
+  }
   $root connect $net
   lappend chains [list $index $root $net $x $y 0]
   incr index

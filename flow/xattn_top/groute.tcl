@@ -20,7 +20,7 @@ source $::env(TOP_FLOW)/groute_pre.tcl
 # 1.5 ns of slew on the first pass. It is released for the slew repair only.
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
@@ -34,23 +34,12 @@ pin_access
 # slew repair stopped in the incremental 3D maze route with GRT-0183 (heap
 # underflow), a fault of the router that its own tracker lists open and ties
 # to resistance-aware edge handling.
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_first.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# The setup repair keeps every buffer. With buffer removal, the first try
-# took out 333 repeaters of the long group-bus nets and ended at -801.6 ps
-# from -430.3 ps. Hold is left to the tree's repair and to the routed ECO,
-# because here it placed about 20 buffers a minute against 3,044 endpoints.
+# The clock is balanced again on the routed parasitics, and the setup repair
+# follows in a session of its own (groute_repair.tcl).
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 -skip_buffer_removal -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-estimate_parasitics -global_routing
-
-# The kit has no antenna rules, so no antenna repair runs here.
-write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-
-# REPORTS
-source $::env(TOP_FLOW)/groute_report.tcl
+set ::balance_moves 1
+set ::balance_report 5_1_grt_balance.rpt
+source $::env(TOP_FLOW)/groute_balance.tcl
+orfs_write_db $::env(RESULTS_DIR)/5_0_grt_balance.odb

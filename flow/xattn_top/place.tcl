@@ -6,6 +6,9 @@
 # Scan inputs are timed for setup only in shift, at 10 ns, where sign-off
 # judges them, so the repair here leaves them out.
 set_false_path -setup -to [get_pins -hierarchical */SI]
+
+# The stock detailed placement step loads the platform's wire estimate again.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -max_iterations 1000 -verbose
 detailed_placement

@@ -75,12 +75,16 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
 	cp $< $@
 
 # GLOBAL ROUTE
+# The first session routes and balances the clock on the route, the second
+# routes again and repairs setup.
 $(TOP_STAMPS)/groute.hash: $(TOP_STAMPS)/cts.done FORCE
 	@$(STAMP) $@ $< flow/xattn_top/route.mk flow/xattn_top/groute.tcl flow/xattn_top/groute_pre.tcl \
+	  flow/xattn_top/groute_balance.tcl flow/xattn_top/groute_repair.tcl flow/xattn_top/row_repeaters.tcl \
 	  flow/xattn_top/groute_report.tcl $(TOP_BACKEND_KEYS)
 
 $(TOP_STAMPS)/groute.done: $(TOP_STAMPS)/groute.hash
-	$(call TOP_BACKEND_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/xattn_top/groute.tcl RUN_LOG_NAME_STEM=5_1_grt)
+	$(call TOP_BACKEND_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/xattn_top/groute.tcl RUN_LOG_NAME_STEM=5_0_grt_balance)
+	$(call TOP_BACKEND_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/xattn_top/groute_repair.tcl RUN_LOG_NAME_STEM=5_1_grt)
 	cp $< $@
 
 # DETAILED ROUTE
