@@ -25,6 +25,11 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 set_case_analysis 0 [get_ports test_mode]
+
+# The row bus's repeaters are sized before the route, so that the balance
+# reads the final cells, and outside the setup repair's session, which
+# stops with EST-0104 after any resize of its own.
+source $::env(TOP_FLOW)/row_repeaters.tcl
 detailed_placement
 
 # GLOBAL ROUTE

@@ -13,9 +13,11 @@ estimate_parasitics -global_routing
 set ::balance_moves 0
 set ::balance_report 5_1_grt_branches.rpt
 source $::env(TOP_FLOW)/groute_balance.tcl
-
-# ROW BUS REPEATERS
-source $::env(TOP_FLOW)/row_repeaters.tcl
+set before_report $::env(REPORTS_DIR)/5_1_grt_before_repair.rpt
+report_worst_slack -max -digits 1 > $before_report
+report_tns -digits 1 >> $before_report
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 >> $before_report
 
 # SETUP REPAIR
 # The setup repair keeps every buffer. With buffer removal, the first try

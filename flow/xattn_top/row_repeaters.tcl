@@ -4,7 +4,7 @@
 # pass a BUFx2 drove 38 fF at global route, read 222 ps of slew at SS, and
 # the row register into tile 7 missed by 144.6 ps. Every buffer below
 # BUFx6f and every inverter below INVx4 in a row register's fan-out is sized
-# up, keeping its Vt. Resizing keeps the routed parasitics.
+# up, keeping its Vt.
 set block [ord::get_db_block]
 set pending {}
 foreach inst [$block getInsts] {
