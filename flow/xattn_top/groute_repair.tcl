@@ -24,7 +24,7 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
 # took out 333 repeaters of the long group-bus nets and ended at -801.6 ps
 # from -430.3 ps. Hold is left to the tree's repair and to the routed ECO,
 # because here it placed about 20 buffers a minute against 3,044 endpoints.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 -skip_buffer_removal -skip_gate_cloning -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
