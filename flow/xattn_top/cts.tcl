@@ -16,6 +16,12 @@ set_false_path -setup -to [get_pins -hierarchical */SI]
 estimate_parasitics -placement
 source $::env(TOP_FLOW)/clock_tree.tcl
 
+# The group bus's repeater trees are rebuilt as straight chains before the
+# repair, which then sees them.
+source $::env(TOP_FLOW)/row_buses.tcl
+detailed_placement
+estimate_parasitics -placement
+
 set before_report $::env(REPORTS_DIR)/4_cts_before_repair.rpt
 report_worst_slack -max -digits 1 > $before_report
 report_tns -digits 1 >> $before_report
