@@ -6,9 +6,13 @@
 # moved to where both stages have equal slack, on the strip of the spine that
 # faces its group, with its output inverter, before repair and legalization.
 # Placement's trial buffers between the two are removed first (select_copies.tcl
-# defines output_chain and drop_buffers). The SRAM stage has about
-# 84 ps more for wire than the bus stage, so at about 1.25 ps per um that
-# point is 34 um nearer the tiles than halfway.
+# defines output_chain and drop_buffers). The point lies 116 um nearer the
+# banks than halfway. With the bus rebuilt as straight chains (row_buses.tcl)
+# the fifteenth pass read +246.2 ps from the register to its far tile and
+# -131.6 ps from the far bank to the register at global route, and the bus
+# chain takes about 0.75 ps per um against about 1.25 for the SRAM stage, so
+# the balance lies about 190 um toward the banks; 150 um of it is taken, for
+# the route's spread.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -81,7 +85,7 @@ proc tile_pins {net depth} {
   return $found
 }
 
-set bias [expr {34 * $dbu}]
+set bias [expr {-116 * $dbu}]
 set moved 0
 set offsets {}
 set far_ram [dict create]
