@@ -55,3 +55,6 @@ xattn_top_pass8_groute,global route,,,,353,,,"overflow before repair; stopped in
 xattn_top_pass9f_groute,global route,-188.2,-70792.9,-86.6,337,,,"ninth pass's tree, slew repair on the placement estimate before the route (801 nets, 55 min for the stage); worst row register into tile 7: register clocked 854 ps against about 710 ps after the tree (clock nets routed on M2 and M3), seven weak repeaters; SRAM to row register -122.6 ps, DR-15 -49.7 ps"
 xattn_top_pass10_groute,global route,-174.2,-61532.1,-58.0,465,,,"ninth pass's tree with the stage of 54259ba (clock nets on M5 to M7, slew repair before the route), 27 min; DR-14 -144.6 ps (row register clocked 799.8 ps, tile 7's flops about 687 ps), SRAM to row register -94.0 ps, DR-15 -31.7 ps; worst kv_valid into the K/V ingress (capture clock 645.5 ps against the 750.7 ps mean); 270 of the overflow on M6"
 xattn_top_pass11_groute,global route,,,,,,,"balance on the route (groute_balance.tcl of 7ed0423): branches 721.7-832.2 ps to 819.4-837.8 ps (incremental) or 801.5-863.5 ps (full route again), then the setup repair stopped with EST-0104 both times; step taken out of the stage"
+xattn_top_pass12_groute,global route,-196.1,-24145.1,-56.1,573,,,"ninth pass's placement with the tree and two-session global route of 7d11d19 (tile chains end in a repeater at the pin; branches balanced on the first route, 734.3-822.2 to target 804.1 ps; row bus repeaters BUFx6f and INVx4 at least); second route's branches 769.4-835.7 ps; before repair -294.9 ps, -117.2 ns; DR-14 -91.8 ps, SRAM to row register -82.7 ps, DR-15 -87.2 ps; worst kv_valid into the K/V ingress"
+xattn_top_pass13_groute,global route,-169.8,-22893.6,-164.2,912,,,"flow of 7d11d19 from synthesis with signal wires estimated at the mean of M2 and M3; placement -25.4 ps, tree -86.7 ps and -19.9 ns; tree stage's repair cloned register tap clock_tap_south_5 onto the port's net, so collector lanes 2 and 3 read -169.8 ps setup and -164.2 ps hold; DR-14 -90.0 ps, SRAM to row register -83.1 ps, DR-15 -36.3 ps"
+xattn_top_pass15_groute,global route,-207.0,-35445.2,-120.0,469,,,"thirteenth pass's placement with the tree and global route of 3376814 (group bus bits rebuilt as straight chains, no gate cloning); tree -79.5 ps and -11.1 ns; second route's branches 775.2-819.7 ps; DR-14 +246.2 ps, SRAM to row register -131.6 ps, DR-15 -13.0 ps; worst collector lane 2 select copies and kv_valid (-206.6 ps); 122 congestion markers after repair"
