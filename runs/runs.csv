@@ -58,3 +58,4 @@ xattn_top_pass11_groute,global route,,,,,,,"balance on the route (groute_balance
 xattn_top_pass12_groute,global route,-196.1,-24145.1,-56.1,573,,,"ninth pass's placement with the tree and two-session global route of 7d11d19 (tile chains end in a repeater at the pin; branches balanced on the first route, 734.3-822.2 to target 804.1 ps; row bus repeaters BUFx6f and INVx4 at least); second route's branches 769.4-835.7 ps; before repair -294.9 ps, -117.2 ns; DR-14 -91.8 ps, SRAM to row register -82.7 ps, DR-15 -87.2 ps; worst kv_valid into the K/V ingress"
 xattn_top_pass13_groute,global route,-169.8,-22893.6,-164.2,912,,,"flow of 7d11d19 from synthesis with signal wires estimated at the mean of M2 and M3; placement -25.4 ps, tree -86.7 ps and -19.9 ns; tree stage's repair cloned register tap clock_tap_south_5 onto the port's net, so collector lanes 2 and 3 read -169.8 ps setup and -164.2 ps hold; DR-14 -90.0 ps, SRAM to row register -83.1 ps, DR-15 -36.3 ps"
 xattn_top_pass15_groute,global route,-207.0,-35445.2,-120.0,469,,,"thirteenth pass's placement with the tree and global route of 3376814 (group bus bits rebuilt as straight chains, no gate cloning); tree -79.5 ps and -11.1 ns; second route's branches 775.2-819.7 ps; DR-14 +246.2 ps, SRAM to row register -131.6 ps, DR-15 -13.0 ps; worst collector lane 2 select copies and kv_valid (-206.6 ps); 122 congestion markers after repair"
+xattn_top_pass16_groute,global route,-189.3,-14186.7,-141.0,493,,,"flow of fe3fa55 from synthesis (row registers 150 um nearer the banks); placement -8.5 ps, tree -100.1 ps and -9.7 ns; second route's branches 788.1-809.3 ps; DR-14 +140.3 ps, SRAM to row register +40.6 ps, DR-15 +1.7 ps; 42 failing K/V input endpoints (worst kv_valid), 262 failing register endpoints (worst collector lane 2, -120.0 ps); hold worst collector lane 3; 9 congestion markers after repair"

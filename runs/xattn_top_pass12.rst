@@ -194,11 +194,50 @@ repeaters of 80 to 110 ps each, against a budget that counts from the mean
 arrival (795.4 ps) while its registers are clocked at 682.7 ps with the early
 derate. The collector path crosses two mux stages with about 100 ps of wire
 each before and after them. The SRAM stage into the row registers now has
-the smaller share of the cycle, so the sixteenth pass (``fe3fa55``, from
-synthesis) moves the registers 150 um toward the banks. Hold at FF misses by
+the smaller share of the cycle, so the sixteenth pass moves the registers
+150 um toward the banks (``row_registers.tcl``, ``fe3fa55``). Hold at FF misses by
 up to 120 ps between the crossbar's kind registers, whose branches the second
 route moved apart; the tree's hold repair ran on the estimate and the
 routed ECO has not run.
+
+The sixteenth pass (``make top-groute TOP_VARIANT=p16``) ran the flow of
+``fe3fa55`` from synthesis, with the registers 150 um nearer the banks:
+
+======================================= =========== ===========
+figure at SS                            fifteenth   sixteenth
+======================================= =========== ===========
+placement WNS, TNS                      -25.4 ps,   -8.5 ps,
+                                        -34.8 ps    -15.7 ps
+after the tree, WNS, TNS                -79.5 ps,   -100.1 ps,
+                                        -11.1 ns    -9.7 ns
+hold buffers after the tree             2,172       2,566
+first route: overflow, demand           386, 6.66 M 415, 5.90 M
+first route: branches                   757-839     773-808
+second route: overflow                  469         493
+second route: branches                  775-820     788-809
+before the setup repair, WNS, TNS       -309.9 ps,  -201.7 ps,
+                                        -63.4 ns    -30.3 ns
+global route WNS, TNS                   -207.0 ps,  -189.3 ps,
+                                        -35.4 ns    -14.2 ns
+global route hold (FF)                  -120.0 ps   -141.0 ps
+row register to tile (DR-14)            +246.2 ps   +140.3 ps
+SRAM to row register                    -131.6 ps   +40.6 ps
+tile request to its queue (DR-15)       -13.0 ps    +1.7 ps
+congestion markers after repair         122         9
+======================================= =========== ===========
+
+All three boundary paths now meet timing at global route, and the routed
+demand fell by another 11%. The second route's branches spread over 21.2 ps.
+A scratch session on the sixteenth pass's database split the misses:
+
+* 42 input port endpoints fail, all on the K/V stream (``kv_valid`` and
+  ``kv_last`` into the ingress's row count and ``kv_ready``), worst
+  -189.3 ps. The outputs meet timing (+65.2 ps).
+* 262 register endpoints fail, worst -120.0 ps in collector lane 2 (select
+  copy into ``pack_q``). Its launch clock reads 862.9 ps with the late
+  derate and its capture clock 687.2 ps with the early one.
+* Hold at FF misses by 141.0 ps in collector lane 3, between the same kinds
+  of registers, and no routed ECO has run.
 
 Not run
 -------

@@ -42,11 +42,12 @@ the router lays the long nets on M2 and M3, and placement's repair grew each
 group bus bit's repeaters outward from the register, so that the path into
 the far tile doubled back on itself. The global route stage now balances the
 tree again on a first route, and the bus bits are rebuilt as straight
-repeater chains before the tree's repair. On the fifteenth pass the group
-bus into the tiles reads +246.2 ps at global route (the tenth read
--144.6 ps), and the design -207.0 ps and -35.4 ns, on the K/V stream's port
-inputs and the collector's select copies, so no pass meets the criteria for
-detailed routing yet. A supply grid sized for the sustained workload's
+repeater chains before the tree's repair, with the group row registers
+150 um nearer the banks. On the sixteenth pass every boundary path meets
+timing at global route (the group bus into the tiles +140.3 ps, where the
+tenth pass read -144.6 ps), and the design reads -189.3 ps and -14.2 ns
+(the tenth -174.2 ps and -61.5 ns), on the K/V stream's port inputs and the
+collector's lanes, so no pass meets the criteria for detailed routing yet. A supply grid sized for the sustained workload's
 1,694 mA per rail reads 1.56% and 1.88% in a scratch test
 (`runs/top_ir_mesh.rst`).
 
@@ -58,8 +59,9 @@ The third pass's global route ran that flow with the SDC slew limit of
 on the RTL of `65e6b79`, and the ninth the flow of `f5922da` on the same
 netlist. The twelfth pass ran the tree and global route of `7d11d19` on the
 ninth pass's placement, the thirteenth the flow of `7d11d19` from synthesis,
-and the fifteenth the tree and global route of `3376814` on the thirteenth
-pass's placement. The power figures come from `make power` as committed in
+the fifteenth the tree and global route of `3376814` on the thirteenth
+pass's placement, and the sixteenth the flow of `fe3fa55` from synthesis
+(`make top-groute TOP_VARIANT=p16`). The power figures come from `make power` as committed in
 `56684e6`, and the top's hand-off views from `2a833aa`.
 
 ## Targets and measured results
@@ -78,12 +80,12 @@ pass's placement. The power figures come from `make power` as committed in
 | tile slew at FF | 0.32 ns | 0.295 ns worst | sign-off `electrical`, tile |
 | top placed timing at SS (ideal clocks, placed tile views) | WNS no worse than -55 ps | second pass -32.1 ps, TNS -157.5 ps; fourth pass -27.8 ps, fifth pass -44.0 ps; eighth pass -4.2 ps, TNS -24.7 ps | `runs/xattn_top_pass2.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
 | top timing, extracted (sign-off `slack`) | slack not negative | second pass: setup -259.5 ps at SS (2,814 endpoints), hold -73.9 ps at FF; first pass -492.6 ps | `runs/xattn_top_pass2_signoff.rst` |
-| top timing after the tree | slack not negative | second pass -163.3 ps, hold -151.5 ps; fourth pass (designed tree) -192.1 ps, hold +9.2 ps; fifth pass -198.2 ps; eighth pass (row pipeline change) -13.3 ps, TNS -139.0 ps, hold +9.8 ps; ninth pass -35.2 ps (port inputs), hold +9.8 ps; fifteenth pass (bus chains) -79.5 ps, TNS -11.1 ns, hold +9.8 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst` |
-| row register to tile row register (DR-14) | slack not negative | bank read registers at the centre: flat at SS first pass -419.7 ps, second pass -199.3 ps; fourth pass -161.6 ps at global route. Group row registers (eighth pass): +43.1 ps at placement, SRAM to row register +117.6 ps; after the tree no longer among the worst paths (row register into tile 0 -5.3 ps); at global route tenth pass -144.6 ps, fifteenth pass (straight bus chains) +246.2 ps with SRAM to row register -131.6 ps | `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst` |
-| tile request to queue register (DR-15) | slack not negative | flat at SS: first pass -113.5 ps, second pass +68.2 ps; at global route third pass -51.5 ps, fourth pass -31.6 ps | `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst` |
+| top timing after the tree | slack not negative | second pass -163.3 ps, hold -151.5 ps; fourth pass (designed tree) -192.1 ps, hold +9.2 ps; fifth pass -198.2 ps; eighth pass (row pipeline change) -13.3 ps, TNS -139.0 ps, hold +9.8 ps; ninth pass -35.2 ps (port inputs), hold +9.8 ps; fifteenth pass (bus chains) -79.5 ps, TNS -11.1 ns, hold +9.8 ps; sixteenth -100.1 ps (K/V port inputs), TNS -9.7 ns, hold +9.7 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst` |
+| row register to tile row register (DR-14) | slack not negative | bank read registers at the centre: flat at SS first pass -419.7 ps, second pass -199.3 ps; fourth pass -161.6 ps at global route. Group row registers (eighth pass): +43.1 ps at placement, SRAM to row register +117.6 ps; after the tree no longer among the worst paths (row register into tile 0 -5.3 ps); at global route tenth pass -144.6 ps, fifteenth pass (straight bus chains) +246.2 ps with SRAM to row register -131.6 ps; sixteenth (registers 150 um nearer the banks) +140.3 ps, SRAM to row register +40.6 ps | `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst` |
+| tile request to queue register (DR-15) | slack not negative | flat at SS: first pass -113.5 ps, second pass +68.2 ps; at global route third pass -51.5 ps, fourth pass -31.6 ps; sixteenth pass +1.7 ps | `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass12.rst` |
 | clk_core skew over both levels | 100 ps | flat timing, second pass 179.1 ps at SS, 160.0 ps at FF (first pass 520.5 and 352.7 ps); after the designed tree, placement estimate, every top leaf and tile flop within 41 ps at SS on the fifth pass and 57 ps on the ninth (subtrees split for slew), not yet flat-timed | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
-| top global route overflow | 0 | first pass 829; second pass 570 beside tile 2; third pass 39; fourth pass 190, 175 of it one net over tile 2; fifth pass 19; eighth pass 353 before repair, around the SRAM pin edges and group 1's row registers; fifteenth pass 469 before repair on its second route | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst` |
-| top timing at global route | slack not negative | second pass -376.1 ps, third pass -210.3 ps, fourth pass -178.9 ps (TNS -139.7 ns against -244.2) after repair; ninth pass's tree with the slew repair before the route -188.2 ps, TNS -70.8 ns, and with clock nets on M5 to M7 (tenth) -174.2 ps, TNS -61.5 ns, DR-14 -144.6 ps; twelfth (balance on the route) -196.1 ps, TNS -24.1 ns; fifteenth (bus chains) -207.0 ps, TNS -35.4 ns, hold -120.0 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst` |
+| top global route overflow | 0 | first pass 829; second pass 570 beside tile 2; third pass 39; fourth pass 190, 175 of it one net over tile 2; fifth pass 19; eighth pass 353 before repair, around the SRAM pin edges and group 1's row registers; fifteenth pass 469 and sixteenth 493 before repair on the second route, 9 congestion markers after repair on the sixteenth | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst` |
+| top timing at global route | slack not negative | second pass -376.1 ps, third pass -210.3 ps, fourth pass -178.9 ps (TNS -139.7 ns against -244.2) after repair; ninth pass's tree with the slew repair before the route -188.2 ps, TNS -70.8 ns, and with clock nets on M5 to M7 (tenth) -174.2 ps, TNS -61.5 ns, DR-14 -144.6 ps; twelfth (balance on the route) -196.1 ps, TNS -24.1 ns; fifteenth (bus chains) -207.0 ps, TNS -35.4 ns, hold -120.0 ps; sixteenth -189.3 ps, TNS -14.2 ns, hold -141.0 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst` |
 | top routed | no router violation | second pass 263 markers after five router iterations (first pass 10,864 after one) | `runs/xattn_top_pass2.rst` |
 | top whole sign-off | SIGNOFF PASS | second pass: 21 checks pass; `routing`, `ir`, `drc`, `clocks` and `record` fail, `lvs`, `slack` and `electrical` are open (`gatesim` failed on a stale pending row and passes alone) | `runs/xattn_top_pass2_signoff.rst` |
 | top cells | sign-off size limit 54,000 (36,000 planned) | second pass 58,007 synthesized cells, 53,509 buffers and ties aside; eighth pass 53,415 and 49,223 (Specification, Planned sizes) | synthesis statistics; sign-off `size` on the second pass |
@@ -134,8 +136,8 @@ Closed at this commit:
   pointers) are caught by the bench's `arbitration` run, which checks each
   head's first result beat to the cycle against a model of the
   specification's arbitration rules (`runs/top_mutants.rst`). CI runs in
-  three lanes and passed on a clean clone of `912679d` in 14.4 minutes,
-  with a clock tree building beside it. The top bench keeps its test steps
+  three lanes and passed on clean clones of `912679d` in 14.4 minutes,
+  with a clock tree building beside it, and of `a8a9699` in 11.2 minutes. The top bench keeps its test steps
   as static methods of one class, which Verilator compiles once instead of
   inlining them into one coroutine, so it builds in 33 s instead of 769 s
   with `make topbench-build`'s flags, with the same output in every run.
@@ -161,6 +163,11 @@ Closed at this commit:
   equal slack toward their group, the collector's select copies toward
   their gates, strong input port buffers, and a buffer on every long scan
   hop (`runs/xattn_top_pass8.rst`).
+* The group bus bits rebuilt as straight repeater chains before the tree's
+  repair, the tile clock chains ending at their pins, a global route stage
+  in two sessions that balances the tree again on the first route, the row
+  bus repeaters sized before the route, signal wires estimated at M2 and
+  M3, and no gate cloning after the tree (`runs/xattn_top_pass12.rst`).
 
 Open:
 
@@ -175,28 +182,25 @@ Open:
   no baseline row for the top yet.
 * The passes after the second carry the fixes for these causes, and none
   is routed yet, because none meets the criteria for detailed routing (no
-  overflow, setup within about 30 ps). On the fifteenth pass, at global
+  overflow, setup within about 30 ps). On the sixteenth pass, at global
   route (`runs/xattn_top_pass12.rst`):
-  * The K/V stream's port inputs miss by 206.6 ps. The path from the south
-    edge to the ingress's row count crosses about 450 um of wire, and its
-    500 ps budget counts from the mean arrival (795.4 ps) while its
-    registers are clocked at 682.7 ps with the early derate.
-  * Collector lane 2's select copies into `pack_q` miss by 207.0 ps, through
-    two mux stages with about 100 ps of wire before and after each.
-  * The far bank into the group row registers misses by 131.6 ps, while the
-    bus from the registers to the tiles has 246.2 ps to spare. The sixteenth
-    pass moves the registers 150 um toward the banks.
-  * Hold at FF misses by up to 120.0 ps between the crossbar's kind
-    registers. The tree's hold repair runs on the estimate, and the routed
-    ECO has not run on these passes.
-  * The tree's balance does not fully survive a second route: balanced on
-    the first route, the branches spread over 44.5 ps on the second
-    (757-839 ps before the balance). The router lays long nets on M2 and M3,
-    and marking them for the upper layers overflowed the bands (249,159
-    overflows for all nets over 80 um, 6,412 for the 3,928 worst), so the
-    group bus needs M2 as well.
-  * 469 overflows remain before repair, and the tree's subtrees leave 45
-    clock pins over 60 ps at SS.
+  * 42 K/V stream input endpoints miss, worst `kv_valid` into the
+    ingress's row count at -189.3 ps. The path from the south edge crosses
+    about 450 um of wire, and its 500 ps budget counts from the mean arrival
+    while its registers are clocked early in their subtree.
+  * 262 register endpoints miss, worst collector lane 2's select copies
+    into `pack_q` at -120.0 ps: the copies are clocked at 862.9 ps (late
+    derate) and `pack_q` at 687.2 ps (early derate), and the path crosses
+    two mux stages with about 100 ps of wire each.
+  * Hold at FF misses by up to 141.0 ps in collector lane 3. The tree's hold
+    repair runs on the estimate, and the routed ECO has not run on these
+    passes.
+  * The router lays long nets on M2 and M3, and marking them for the upper
+    layers overflowed the bands (249,159 overflows for all nets over 80 um,
+    6,412 for the 3,928 worst), so the group bus needs M2 as well. A fresh
+    route of one netlist moved the worst slack by up to 123 ps.
+  * 493 overflows remain before repair on the second route, and the tree's
+    subtrees leave 48 clock pins over 60 ps at SS.
 * The routed ECO has not run through detailed routing at the top. The
   top's hand-off views exist only from the second pass's database.
 * IR at the sustained workload (tiles at 66.1 mW, 1,694 mA per rail): the
