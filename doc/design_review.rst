@@ -247,9 +247,11 @@ README.
      - medium
      - Each bit is placed where both stages have equal slack, 34 um nearer
        the tiles than halfway (``flow/xattn_top/row_registers.tcl``), and the
-       specification states both budgets with OCV.
+       specification states both budgets with OCV. Measured at global route,
+       the point lies 116 um nearer the banks.
      - Global route timing of both stages on the next pass.
-     - open: no pass with the change has reached global route
+     - open: at global route the sixteenth pass reads +140.3 ps for the bus
+       stage and +40.6 ps for the SRAM stage; not yet routed
 
    * - DR-20
      - A bit placed beside a tile's pins (group 0 bits at x = 420 to 490 um

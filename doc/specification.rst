@@ -1085,6 +1085,14 @@ about 440 um of wire and, at the fourth pass's rate of about 1.25 ps per um,
 about 80 ps of slack before OCV, against -161.6 ps before. These are
 estimates until the next pass's global route.
 
+At global route the split came out differently. With each bus bit rebuilt
+as two straight repeater chains along the strip (a BUFx12f every 60 um), the
+bus stage takes about 0.75 ps per um against about 1.25 ps for the SRAM
+stage, and the bits at 34 um read +246.2 ps for the bus stage and -131.6 ps
+for the SRAM stage. The bits are therefore placed 116 um nearer the banks
+than halfway, which gave +140.3 ps and +40.6 ps (run record "Top, twelfth to
+sixteenth passes", Results).
+
 A bit placed beside a tile's own pins has almost no wire to it, so its path
 into that tile is one clock to output. Hold at FF on those branches is left
 to the flow's hold repair and checked by sign-off at FF.
