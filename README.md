@@ -47,9 +47,9 @@ repeater chains before the tree's repair, with the group row registers
 timing at global route (the group bus into the tiles +140.3 ps, where the
 tenth pass read -144.6 ps), and the design reads -189.3 ps and -14.2 ns
 (the tenth -174.2 ps and -61.5 ns), on the K/V stream's port inputs and the
-collector's lanes, so no pass meets the criteria for detailed routing yet. A supply grid sized for the sustained workload's
-1,694 mA per rail reads 1.56% and 1.88% in a scratch test
-(`runs/top_ir_mesh.rst`).
+collector's lanes, so no pass meets the criteria for detailed routing yet.
+A supply grid sized for the sustained workload's 1,694 mA per rail reads
+1.56% and 1.88% in a scratch test (`runs/top_ir_mesh.rst`).
 
 Figures name their run. The first pass ran the flow and RTL of `8063837`.
 The second pass ran the flow of `48a5f01` on the frozen RTL of `2733857`.
@@ -61,8 +61,9 @@ netlist. The twelfth pass ran the tree and global route of `7d11d19` on the
 ninth pass's placement, the thirteenth the flow of `7d11d19` from synthesis,
 the fifteenth the tree and global route of `3376814` on the thirteenth
 pass's placement, and the sixteenth the flow of `fe3fa55` from synthesis
-(`make top-groute TOP_VARIANT=p16`). The power figures come from `make power` as committed in
-`56684e6`, and the top's hand-off views from `2a833aa`.
+(`make top-groute TOP_VARIANT=p16`). The power figures come from
+`make power` as committed in `56684e6`, and the top's hand-off views from
+`2a833aa`.
 
 ## Targets and measured results
 
