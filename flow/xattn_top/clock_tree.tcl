@@ -121,6 +121,47 @@ foreach side {south north} {
   }
 }
 
+# TAP COPIES
+# The tree builder moves some far sinks of a tap or clock gate onto a copy
+# of its root cell, which it leaves on clk_core's net, and the long-wire
+# repair then buffers the copy from the port. On the thirteenth to sixteenth
+# passes clone_1_clock_tap_south_5 clocked five far registers of that tap,
+# the select copies of collector lane 3 among them, about 370 ps ahead of
+# the tree at FF, and on the eighteenth a copy of lane 2's hold gate
+# appeared. Each copy becomes a branch of its own, and the repair buffers
+# ahead of it are removed.
+set known_roots [dict create]
+foreach iterm [concat $::top_tap_pins $::top_gate_pins] {
+  dict set known_roots [[$iterm getInst] getName] 1
+}
+set port_buffers {}
+set tap_copies 0
+set pending [list $clock_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $known_roots [$inst getName]]} continue
+    if {[string match BUF* $master] && [string match clone_*_clock_tap_* [$inst getName]]} {
+      lappend ::top_tap_pins $iterm
+      incr tap_copies
+    } elseif {[string match ICG* $master] && [string match clone_* [$inst getName]]
+              && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend ::top_gate_pins $iterm
+      incr tap_copies
+    } elseif {[string match BUF* $master] && [regexp {^(wire|max_length|load_slew|split)} [$inst getName]]} {
+      lappend port_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      utl::error FLW 934 "Unexpected load [$inst getName] ($master) between clk_core and the taps."
+    }
+  }
+}
+utl::info FLW 935 "Tap and gate copies made by the tree builder: $tap_copies, port side repair buffers: [llength $port_buffers]."
+
 # TRUNK AND H-TREE
 # The trunk starts beside the pin, in the strip, so that the port's driver
 # sees a short net, and crosses the centre channel, which has no rows, in one
@@ -212,6 +253,17 @@ foreach branch $branches {
   $root connect $net
   lappend chains [list $index $root $net $x $y 0]
   incr index
+}
+set port_nets {}
+foreach inst $port_buffers {
+  lappend port_nets [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+}
+foreach net $port_nets {
+  if {[llength [$net getITerms]] > 0} {
+    utl::error FLW 936 "Net [$net getName] still has loads after its repair buffer was removed."
+  }
+  odb::dbNet_destroy $net
 }
 utl::info FLW 962 "Clock distribution: [llength $::clock_nodes] nodes, [llength $chains] branches, $::top_clock_buffers buffers."
 detailed_placement

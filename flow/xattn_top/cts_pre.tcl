@@ -15,6 +15,7 @@ set ::top_tile_pins {}
 set ::top_ram_pins {}
 set ::top_gate_pins {}
 set free_registers {}
+set select_copies {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
@@ -24,6 +25,9 @@ foreach iterm [$clock_net getITerms] {
     lappend ::top_ram_pins $iterm
   } elseif {[string match ICG* $master]} {
     lappend ::top_gate_pins $iterm
+  } elseif {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DHL|DLL)} $master]
+            && [string match {u_collector.g_lane*.g_select*.u_copy_select/q*} [string map {\\ {}} [$inst getName]]]} {
+    lappend select_copies $iterm
   } elseif {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DHL|DLL)} $master]} {
     lappend free_registers $iterm
   } else {
@@ -97,6 +101,30 @@ dict for {name sinks} $clusters {
   lappend ::top_tap_pins [$tap findITerm A]
   lappend tap_nets [$net getName]
   utl::info FLW 993 "Tap clock_tap_$name holds [llength $sinks] registers."
+}
+
+# SELECT COPY TAPS
+# The collector's select copies lie up to 300 um apart beside their mux
+# gates, and in a register cluster the tree builder gave them one leaf
+# buffer with 135 ps of input slew, which clocked them 60 to 100 ps after the
+# rest of the tap at global route on the sixteenth pass. Each copy gets a tap
+# of its own, so that the distribution feeds it and the balance pads it.
+if {[llength $select_copies] != 16} {
+  utl::error FLW 937 "Expected 16 collector select copies on clk_core, found [llength $select_copies]."
+}
+set index 0
+foreach iterm $select_copies {
+  set tap [odb::dbInst_create $block $tap_master clock_tap_select_$index]
+  set net [odb::dbNet_create $block clock_tap_select_${index}_net]
+  $net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $net
+  [$tap findITerm A] connect $clock_net
+  [$tap findITerm Y] connect $net
+  $tap setLocation {*}[[$iterm getInst] getLocation]
+  $tap setPlacementStatus PLACED
+  lappend ::top_tap_pins [$tap findITerm A]
+  incr index
 }
 
 # PCLK ENTRY

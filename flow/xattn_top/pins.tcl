@@ -36,6 +36,15 @@ set apb_ports [get_ports {pclk presetn apb_* irq}]
 set span [expr {[llength $test_ports] * $pin_pitch}]
 set_io_pin_constraint -pin_names [pin_names $test_ports] \
   -region [format "bottom:%.3f-%.3f" [expr {$centre - 2 * $pin_pitch - $span}] [expr {$centre - 2 * $pin_pitch}]]
+
+# The encoder stream's handshake pins sit west of the test pins. Their
+# registers (beat and row counts, ready) are part of the central block, and
+# from the stream's own channel kv_valid crossed about 450 um to them, 189 ps
+# over its budget at global route on the sixteenth pass.
+set handshake_ports [get_ports {kv_valid kv_ready kv_last}]
+set handshake_end [expr {$centre - 4 * $pin_pitch - $span}]
+set_io_pin_constraint -pin_names [pin_names $handshake_ports] \
+  -region [format "bottom:%.3f-%.3f" [expr {$handshake_end - [llength $handshake_ports] * $pin_pitch}] $handshake_end]
 set span [expr {[llength $apb_ports] * $pin_pitch}]
 set_io_pin_constraint -pin_names [pin_names $apb_ports] \
   -region [format "bottom:%.3f-%.3f" [expr {$centre + 2 * $pin_pitch}] [expr {$centre + 2 * $pin_pitch + $span}]]
@@ -44,7 +53,7 @@ set_io_pin_constraint -pin_names [pin_names $apb_ports] \
 # Encoder stream under channel 1, query stream under channel 2, results under
 # channel 4
 foreach {channel ports} [list \
-    1 [get_ports {kv_valid kv_ready kv_last kv_data*}] \
+    1 [get_ports {kv_data*}] \
     2 [get_ports {qry_valid qry_ready qry_last qry_head* qry_data*}] \
     4 [get_ports {out_valid out_ready out_last out_head* out_data*}]] {
   set middle [channel_centre $channel $tile_pitch $tile_width]

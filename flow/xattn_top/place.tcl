@@ -7,6 +7,12 @@
 # judges them, so the repair here leaves them out.
 set_false_path -setup -to [get_pins -hierarchical */SI]
 
+# Every sign-off mode holds scan_en by case analysis, so its setup paths
+# exist only here. On the seventeenth pass the repair took a buffer out of
+# its tree to the collector's pack registers, which had moved 400 um, and
+# left a 560 um wire with 3.5 ns of slew (-1,096 ps).
+set_false_path -setup -from [get_ports scan_en]
+
 # The stock detailed placement step loads the platform's wire estimate again.
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement

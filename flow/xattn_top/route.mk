@@ -1,8 +1,8 @@
 # GLOBAL ROUTE
-# Each congestion round takes three to four minutes on the top, so the
-# router stops after five and leaves what overflow remains for detailed
-# routing.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# On the sixteenth pass five congestion rounds left 493 overflows, 478 of
+# them on M6 in the centre block, and the whole route took 3 min 19 s, so
+# the router gets 20 rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # REPAIR ON THE GLOBAL ROUTE
