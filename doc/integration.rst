@@ -42,6 +42,12 @@ APB, ``pclk``, ``presetn``, ``irq``                   84      639.47 to 675.66
 result stream (``out_``)                              263     780.88 to 806.03
 ===================================================== ======= =====================
 
+The passes after the sixteenth move the encoder stream's handshake pins
+(``kv_valid``, ``kv_ready`` and ``kv_last``) from the stream's group to the
+centre channel, about 18 um west of ``clk_core`` and beside the test pins
+(Top floorplan note, section Pins). The table gives the second pass, which
+is the routed database that these notes describe.
+
 Within a stream group the pins lie on a 0.096 um pitch, placed by the pin
 placer in its window and not in bit order. The top routes signals on M2 to
 M7, and its supply mesh on M7 to M9 covers the whole die, so chip signals

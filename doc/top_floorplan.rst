@@ -124,14 +124,23 @@ the south row:
 =================================================== =======
 pins                                                channel
 =================================================== =======
-encoder stream (``kv_``)                            1
+encoder stream data (``kv_data``)                   1
 query stream (``qry_``)                             2
-resets and test pins, ``clk_core``, APB and ``irq`` 3
+encoder handshake (``kv_valid``, ``kv_ready``,      3
+``kv_last``), resets and test pins, ``clk_core``,
+APB and ``irq``
 result stream (``out_``)                            4
 =================================================== =======
 
 ``clk_core`` enters at the exact centre of the edge, under the spine's clock
 trunk.
+
+The encoder stream's handshake pins sit in the centre channel, west of the
+test pins, because their registers (beat and row counts and ready) belong to
+the central block and drive the bank writes and the heads' start checks.
+From channel 1 ``kv_valid`` crossed about 450 um to them, and on the
+sixteenth pass it missed its 500 ps budget by 189.3 ps at global route. The
+data bits still go to the write data register at channel 1's mouth.
 
 The pitch and the route of each stream follow from the tracks that a
 channel and the strip offer. A stream is 259 to 263 wires.
@@ -180,7 +189,8 @@ The window width (``TOP_STRIP_WINDOW``) is set by the widest pin group
 measured from its channel centre:
 
 * The APB group runs from 0.86 um to 37.2 um east of the channel centre
-  (84 pins at 0.432 um). The test group runs 16.9 um to the west.
+  (84 pins at 0.432 um). The test group runs 16.9 um to the west, and the
+  encoder handshake pins lie about 18 um to the west.
 * A stream group is 263 pins at 0.144 um, 37.9 um wide.
 * A window of 80 um (40 um each side) covers the APB group with about 3 um
   to spare and a stream group with 21 um on each side.

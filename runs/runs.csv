@@ -56,6 +56,10 @@ xattn_top_pass9f_groute,global route,-188.2,-70792.9,-86.6,337,,,"ninth pass's t
 xattn_top_pass10_groute,global route,-174.2,-61532.1,-58.0,465,,,"ninth pass's tree with the stage of 54259ba (clock nets on M5 to M7, slew repair before the route), 27 min; DR-14 -144.6 ps (row register clocked 799.8 ps, tile 7's flops about 687 ps), SRAM to row register -94.0 ps, DR-15 -31.7 ps; worst kv_valid into the K/V ingress (capture clock 645.5 ps against the 750.7 ps mean); 270 of the overflow on M6"
 xattn_top_pass11_groute,global route,,,,,,,"balance on the route (groute_balance.tcl of 7ed0423): branches 721.7-832.2 ps to 819.4-837.8 ps (incremental) or 801.5-863.5 ps (full route again), then the setup repair stopped with EST-0104 both times; step taken out of the stage"
 xattn_top_pass12_groute,global route,-196.1,-24145.1,-56.1,573,,,"ninth pass's placement with the tree and two-session global route of 7d11d19 (tile chains end in a repeater at the pin; branches balanced on the first route, 734.3-822.2 to target 804.1 ps; row bus repeaters BUFx6f and INVx4 at least); second route's branches 769.4-835.7 ps; before repair -294.9 ps, -117.2 ns; DR-14 -91.8 ps, SRAM to row register -82.7 ps, DR-15 -87.2 ps; worst kv_valid into the K/V ingress"
-xattn_top_pass13_groute,global route,-169.8,-22893.6,-164.2,912,,,"flow of 7d11d19 from synthesis with signal wires estimated at the mean of M2 and M3; placement -25.4 ps, tree -86.7 ps and -19.9 ns; tree stage's repair cloned register tap clock_tap_south_5 onto the port's net, so collector lanes 2 and 3 read -169.8 ps setup and -164.2 ps hold; DR-14 -90.0 ps, SRAM to row register -83.1 ps, DR-15 -36.3 ps"
+xattn_top_pass13_groute,global route,-169.8,-22893.6,-164.2,912,,,"flow of 7d11d19 from synthesis with signal wires estimated at the mean of M2 and M3; placement -25.4 ps, tree -86.7 ps and -19.9 ns; the tree builder copied register tap clock_tap_south_5 onto the port's net (first put down to the repair's gate cloning; traced on the seventeenth pass), so collector lanes 2 and 3 read -169.8 ps setup and -164.2 ps hold; DR-14 -90.0 ps, SRAM to row register -83.1 ps, DR-15 -36.3 ps"
 xattn_top_pass15_groute,global route,-207.0,-35445.2,-120.0,469,,,"thirteenth pass's placement with the tree and global route of 3376814 (group bus bits rebuilt as straight chains, no gate cloning); tree -79.5 ps and -11.1 ns; second route's branches 775.2-819.7 ps; DR-14 +246.2 ps, SRAM to row register -131.6 ps, DR-15 -13.0 ps; worst collector lane 2 select copies and kv_valid (-206.6 ps); 122 congestion markers after repair"
 xattn_top_pass16_groute,global route,-189.3,-14186.7,-141.0,493,,,"flow of fe3fa55 from synthesis (row registers 150 um nearer the banks); placement -8.5 ps, tree -100.1 ps and -9.7 ns; second route's branches 788.1-809.3 ps; DR-14 +140.3 ps, SRAM to row register +40.6 ps, DR-15 +1.7 ps; 42 failing K/V input endpoints (worst kv_valid), 262 failing register endpoints (worst collector lane 2, -120.0 ps); hold worst collector lane 3; 9 congestion markers after repair"
+xattn_top_pass17_place,placement,-1096.4,,,,,,"pack bits moved after global placement with their input gates (8056cd2 plus the move): the mux gates stayed near the old site, -314.6 ps into lane 2's pack_q with scan_en's paths out; the placement repair took a buffer out of scan_en's tree, 560 um wire at 3.5 ns slew; stopped in the tree stage"
+xattn_top_pass19_groute,global route,-62.3,-277.7,-53.8,0,,,"flow of 8056cd2 from synthesis (tree builder's tap copies as branches, a tap per select copy, K/V handshake pins in the centre channel, 20 congestion rounds); placement -4.2 ps, tree -78.8 ps and -1.3 ns; branches 754-807 ps on the second route; 9 failing endpoints (8 in collector lane 2, qry_valid into the query gate); DR-14 +142.7 ps, SRAM to row register +9.3 ps, DR-15 +4.8 ps; no congestion after repair"
+xattn_top_pass18_groute,global route,-55.4,-108.9,-36.0,0,,,"pack blocks held through global placement, roots held through the tree builder, gates at their sinks' centre; placement -1.6 ps, tree -48.7 ps and -0.27 ns, 81 clock pins over 60 ps; branches 878-926 ps on the second route; 2 failing endpoints (out_ready into u_heads.scanning_any and irq); DR-14 +121.1 ps, SRAM to row register +2.5 ps, DR-15 +8.1 ps; tree and global route by ORFS targets on the pass's placement"
+xattn_top_pass20_cts,clock tree,-156.8,-1714.6,8.1,,,,"eighteenth pass's placement with 62 port capture registers on taps balanced 30 ps late: the tree's hold repair put a BUFx2 on kv_last at its pin; stopped, not kept"

@@ -132,7 +132,8 @@ tap ``clock_tap_south_5``, and the copy stayed on the clock port's net
 behind the tree builder's long-wire buffers, so its registers were clocked
 about 700 ps early. The repairs after the tree now run without gate cloning
 (``14944e5``), and the fourteenth pass repeats the thirteenth with that
-change.
+change. The run record "Top, seventeenth to nineteenth passes" later traced
+the copy to the tree builder itself, not to the repair.
 
 Group bus chains
 ----------------

@@ -5,6 +5,8 @@ patience = 2
 
 [vars]
 tile_views = "build/handoff/xattn_tile"
+top_run = "base"        # -D top_run=pNN -D top_eco=pNN_eco judges another pass
+top_eco = "base_eco"
 
 [[mode]]
 name = "func"
@@ -33,10 +35,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [files]
-synth = "build/flow/results/asap7/xattn_top/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/xattn_top/$top_run/1_2_yosys.v"
 # The routed ECO's database, whose hold and slew repair follows the route
-odb = "build/flow/results/asap7/xattn_top/base_eco/6_final.odb"
-gds = "build/flow/results/asap7/xattn_top/base_eco/6_final.gds"
+odb = "build/flow/results/asap7/xattn_top/$top_eco/6_final.odb"
+gds = "build/flow/results/asap7/xattn_top/$top_eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"

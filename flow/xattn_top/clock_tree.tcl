@@ -121,21 +121,22 @@ foreach side {south north} {
   }
 }
 
-# TAP COPIES
-# The tree builder moves some far sinks of a tap or clock gate onto a copy
-# of its root cell, which it leaves on clk_core's net, and the long-wire
-# repair then buffers the copy from the port. On the thirteenth to sixteenth
-# passes clone_1_clock_tap_south_5 clocked five far registers of that tap,
-# the select copies of collector lane 3 among them, about 370 ps ahead of
-# the tree at FF, and on the eighteenth a copy of lane 2's hold gate
-# appeared. Each copy becomes a branch of its own, and the repair buffers
-# ahead of it are removed.
+# PORT SIDE
+# The tree builder's long-wire repair buffers clk_core from the port to the
+# taps and gates. The distribution replaces those buffers, so they are
+# removed once the taps are connected to it. The taps and gates were held
+# (FIRM) through the tree builder, which otherwise copies a root cell and
+# moves far sinks onto the copy: on the thirteenth to sixteenth passes
+# clone_1_clock_tap_south_5 clocked five far registers, the select copies of
+# collector lane 3 among them, about 370 ps ahead of the tree at FF, because
+# the distribution did not know it. Any other load here is an error.
 set known_roots [dict create]
 foreach iterm [concat $::top_tap_pins $::top_gate_pins] {
   dict set known_roots [[$iterm getInst] getName] 1
+  [$iterm getInst] setPlacementStatus PLACED
 }
+[$block findInst clock_pclk_entry] setPlacementStatus PLACED
 set port_buffers {}
-set tap_copies 0
 set pending [list $clock_net]
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
@@ -145,14 +146,7 @@ while {[llength $pending] > 0} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[dict exists $known_roots [$inst getName]]} continue
-    if {[string match BUF* $master] && [string match clone_*_clock_tap_* [$inst getName]]} {
-      lappend ::top_tap_pins $iterm
-      incr tap_copies
-    } elseif {[string match ICG* $master] && [string match clone_* [$inst getName]]
-              && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend ::top_gate_pins $iterm
-      incr tap_copies
-    } elseif {[string match BUF* $master] && [regexp {^(wire|max_length|load_slew|split)} [$inst getName]]} {
+    if {[string match BUF* $master] && [regexp {^(wire|max_length|load_slew|split)} [$inst getName]]} {
       lappend port_buffers $inst
       lappend pending [[$inst findITerm Y] getNet]
     } else {
@@ -160,7 +154,7 @@ while {[llength $pending] > 0} {
     }
   }
 }
-utl::info FLW 935 "Tap and gate copies made by the tree builder: $tap_copies, port side repair buffers: [llength $port_buffers]."
+utl::info FLW 935 "Removing [llength $port_buffers] repair buffers between clk_core and the taps."
 
 # TRUNK AND H-TREE
 # The trunk starts beside the pin, in the strip, so that the port's driver

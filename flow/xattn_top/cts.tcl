@@ -37,8 +37,8 @@ report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_c
 # repair for an hour.
 # Without gate cloning. It was turned off when a copy of a register tap was
 # found on the port's net on the thirteenth pass, but that copy came from
-# the tree builder (clock_tree.tcl, tap copies), and cloning has not been
-# tried here since.
+# the tree builder (cts_pre.tcl, roots held), and cloning has not been tried
+# here since.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_iterations 300 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

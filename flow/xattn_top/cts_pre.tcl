@@ -145,7 +145,37 @@ foreach iterm [$apb_net getITerms] {
 [$apb_entry findITerm Y] connect $apb_tree
 $apb_entry setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + 1000}]
 $apb_entry setPlacementStatus PLACED
+
+# GATES AT THEIR SINKS
+# Each clock gate goes to the centre of the registers it clocks, as the tree
+# builder would move it, so that its subtree starts there. The eighteenth
+# pass's first tree held the gates where placement had left them, and the
+# crossbar's group gates then drove their first subtree buffer over up to
+# 352 ps of slew at SS.
+foreach iterm $::top_gate_pins {
+  set gate [$iterm getInst]
+  set sinks {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend sinks $load
+    }
+  }
+  if {[llength $sinks] == 0} {
+    utl::error FLW 969 "Clock gate [$gate getName] clocks nothing."
+  }
+  $gate setLocation {*}[cluster_centre $sinks]
+}
 detailed_placement
+
+# ROOTS HELD
+# The tree builder copies a root cell whose sinks lie in far groups and moves
+# the far sinks onto the copy, unless the root is fixed. The distribution
+# must see every root, so the taps, the gates and pclk's entry are held
+# until it is laid.
+foreach iterm [concat $::top_tap_pins $::top_gate_pins] {
+  [$iterm getInst] setPlacementStatus FIRM
+}
+$apb_entry setPlacementStatus FIRM
 
 # SUBTREES
 # The tree builder takes the tap nets, each clock gate's output and pclk's.

@@ -19,3 +19,5 @@ foreach row [$block getRows] {
 }
 utl::info FLW 984 "Blocked [llength $::strip_blockages] strip rows for global placement."
 
+
+source $::env(TOP_FLOW)/collector_packs.tcl

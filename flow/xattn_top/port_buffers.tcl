@@ -141,6 +141,20 @@ foreach port [$block getBTerms] {
   $::port_fence addInst [[lindex [$net getITerms] 0] getInst]
 }
 
+# PACK BITS RELEASED
+# The collector's pack bits were held where collector_packs.tcl laid them
+# out, and legalization may now move them.
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match {u_collector.g_lane*.pack_q*} [string map {\\ {}} [$inst getName]]]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+if {$released != 1024} {
+  utl::error FLW 959 "Released $released collector pack bits, expected 1024."
+}
+
 source $::env(TOP_FLOW)/select_copies.tcl
 source $::env(TOP_FLOW)/row_registers.tcl
 source $::env(TOP_FLOW)/scan_stitch.tcl

@@ -42,7 +42,8 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash
 
 # GLOBAL PLACEMENT
 $(TOP_STAMPS)/gplace.hash: $(TOP_STAMPS)/floorplan.done FORCE
-	@$(STAMP) $@ $< flow/xattn_top/gplace_pre.tcl flow/xattn_top/port_buffers.tcl flow/xattn_top/select_copies.tcl flow/xattn_top/row_registers.tcl \
+	@$(STAMP) $@ $< flow/xattn_top/gplace_pre.tcl flow/xattn_top/port_buffers.tcl flow/xattn_top/select_copies.tcl flow/xattn_top/collector_packs.tcl \
+	  flow/xattn_top/row_registers.tcl \
 	  flow/xattn_top/scan_stitch.tcl $(TOP_SETTINGS) \
 	  $(TOP_TILE_IDEAL_VIEWS)/xattn_tile_slow.lib $(TOP_TILE_IDEAL_VIEWS)/xattn_tile_fast.lib $(TOP_KEYS)
 
