@@ -43,11 +43,20 @@ group bus bit's repeaters outward from the register, so that the path into
 the far tile doubled back on itself. The global route stage now balances the
 tree again on a first route, and the bus bits are rebuilt as straight
 repeater chains before the tree's repair, with the group row registers
-150 um nearer the banks. On the sixteenth pass every boundary path meets
-timing at global route (the group bus into the tiles +140.3 ps, where the
-tenth pass read -144.6 ps), and the design reads -189.3 ps and -14.2 ns
-(the tenth -174.2 ps and -61.5 ns), on the K/V stream's port inputs and the
-collector's lanes, so no pass meets the criteria for detailed routing yet.
+150 um nearer the banks. On the sixteenth pass every boundary path met
+timing at global route, and the design read -189.3 ps and -14.2 ns on 304
+endpoints, on the K/V stream's port inputs and the collector's lanes. The
+seventeenth to twentieth passes (`runs/xattn_top_pass17.rst`) found that the
+tree builder copied a register tap onto the port's net, outside the
+distribution, and now hold the tree's roots through it; they move the K/V
+handshake pins beside their registers in the centre channel, give the
+collector's select copies taps of their own and lay each lane's pack
+registers out toward its group before global placement. The eighteenth
+pass reads -55.4 ps and -0.11 ns at global route on two endpoints
+(`out_ready` into the head states), with no overflow, which is close to but
+not inside the criteria for detailed routing (no overflow, setup within
+about 30 ps). The nineteenth pass (-62.3 ps on nine endpoints, no overflow)
+was routed in detail.
 A supply grid sized for the sustained workload's 1,694 mA per rail reads
 1.56% and 1.88% in a scratch test (`runs/top_ir_mesh.rst`).
 
@@ -61,7 +70,11 @@ netlist. The twelfth pass ran the tree and global route of `7d11d19` on the
 ninth pass's placement, the thirteenth the flow of `7d11d19` from synthesis,
 the fifteenth the tree and global route of `3376814` on the thirteenth
 pass's placement, and the sixteenth the flow of `fe3fa55` from synthesis
-(`make top-groute TOP_VARIANT=p16`). The power figures come from
+(`make top-groute TOP_VARIANT=p16`). The nineteenth pass ran the flow of
+`8056cd2` from synthesis to global route, and its detailed route ran by
+ORFS's own targets on that database. The eighteenth ran the flow of
+`88a416e`, through placement by make and its tree and global route by ORFS's
+own targets. The power figures come from
 `make power` as committed in `56684e6`, and the top's hand-off views from
 `2a833aa`.
 
@@ -81,12 +94,12 @@ pass's placement, and the sixteenth the flow of `fe3fa55` from synthesis
 | tile slew at FF | 0.32 ns | 0.295 ns worst | sign-off `electrical`, tile |
 | top placed timing at SS (ideal clocks, placed tile views) | WNS no worse than -55 ps | second pass -32.1 ps, TNS -157.5 ps; fourth pass -27.8 ps, fifth pass -44.0 ps; eighth pass -4.2 ps, TNS -24.7 ps | `runs/xattn_top_pass2.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
 | top timing, extracted (sign-off `slack`) | slack not negative | second pass: setup -259.5 ps at SS (2,814 endpoints), hold -73.9 ps at FF; first pass -492.6 ps | `runs/xattn_top_pass2_signoff.rst` |
-| top timing after the tree | slack not negative | second pass -163.3 ps, hold -151.5 ps; fourth pass (designed tree) -192.1 ps, hold +9.2 ps; fifth pass -198.2 ps; eighth pass (row pipeline change) -13.3 ps, TNS -139.0 ps, hold +9.8 ps; ninth pass -35.2 ps (port inputs), hold +9.8 ps; fifteenth pass (bus chains) -79.5 ps, TNS -11.1 ns, hold +9.8 ps; sixteenth -100.1 ps (K/V port inputs), TNS -9.7 ns, hold +9.7 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst` |
-| row register to tile row register (DR-14) | slack not negative | bank read registers at the centre: flat at SS first pass -419.7 ps, second pass -199.3 ps; fourth pass -161.6 ps at global route. Group row registers (eighth pass): +43.1 ps at placement, SRAM to row register +117.6 ps; after the tree no longer among the worst paths (row register into tile 0 -5.3 ps); at global route tenth pass -144.6 ps, fifteenth pass (straight bus chains) +246.2 ps with SRAM to row register -131.6 ps; sixteenth (registers 150 um nearer the banks) +140.3 ps, SRAM to row register +40.6 ps | `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst` |
-| tile request to queue register (DR-15) | slack not negative | flat at SS: first pass -113.5 ps, second pass +68.2 ps; at global route third pass -51.5 ps, fourth pass -31.6 ps; sixteenth pass +1.7 ps | `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass12.rst` |
+| top timing after the tree | slack not negative | second pass -163.3 ps, hold -151.5 ps; fourth pass (designed tree) -192.1 ps, hold +9.2 ps; fifth pass -198.2 ps; eighth pass (row pipeline change) -13.3 ps, TNS -139.0 ps, hold +9.8 ps; ninth pass -35.2 ps (port inputs), hold +9.8 ps; fifteenth pass (bus chains) -79.5 ps, TNS -11.1 ns, hold +9.8 ps; sixteenth -100.1 ps (K/V port inputs), TNS -9.7 ns, hold +9.7 ps; nineteenth -78.8 ps, TNS -1.3 ns; eighteenth -48.7 ps, TNS -0.27 ns, hold +9.5 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
+| row register to tile row register (DR-14) | slack not negative | bank read registers at the centre: flat at SS first pass -419.7 ps, second pass -199.3 ps; fourth pass -161.6 ps at global route. Group row registers (eighth pass): +43.1 ps at placement, SRAM to row register +117.6 ps; after the tree no longer among the worst paths (row register into tile 0 -5.3 ps); at global route tenth pass -144.6 ps, fifteenth pass (straight bus chains) +246.2 ps with SRAM to row register -131.6 ps; sixteenth (registers 150 um nearer the banks) +140.3 ps, SRAM to row register +40.6 ps; eighteenth +121.1 ps and +2.5 ps | `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
+| tile request to queue register (DR-15) | slack not negative | flat at SS: first pass -113.5 ps, second pass +68.2 ps; at global route third pass -51.5 ps, fourth pass -31.6 ps; sixteenth pass +1.7 ps; eighteenth +8.1 ps | `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
 | clk_core skew over both levels | 100 ps | flat timing, second pass 179.1 ps at SS, 160.0 ps at FF (first pass 520.5 and 352.7 ps); after the designed tree, placement estimate, every top leaf and tile flop within 41 ps at SS on the fifth pass and 57 ps on the ninth (subtrees split for slew), not yet flat-timed | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
-| top global route overflow | 0 | first pass 829; second pass 570 beside tile 2; third pass 39; fourth pass 190, 175 of it one net over tile 2; fifth pass 19; eighth pass 353 before repair, around the SRAM pin edges and group 1's row registers; fifteenth pass 469 and sixteenth 493 before repair on the second route, 9 congestion markers after repair on the sixteenth | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst` |
-| top timing at global route | slack not negative | second pass -376.1 ps, third pass -210.3 ps, fourth pass -178.9 ps (TNS -139.7 ns against -244.2) after repair; ninth pass's tree with the slew repair before the route -188.2 ps, TNS -70.8 ns, and with clock nets on M5 to M7 (tenth) -174.2 ps, TNS -61.5 ns, DR-14 -144.6 ps; twelfth (balance on the route) -196.1 ps, TNS -24.1 ns; fifteenth (bus chains) -207.0 ps, TNS -35.4 ns, hold -120.0 ps; sixteenth -189.3 ps, TNS -14.2 ns, hold -141.0 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst` |
+| top global route overflow | 0 | first pass 829; second pass 570 beside tile 2; third pass 39; fourth pass 190, 175 of it one net over tile 2; fifth pass 19; eighth pass 353 before repair, around the SRAM pin edges and group 1's row registers; fifteenth pass 469 and sixteenth 493 before repair on the second route, 9 congestion markers after repair on the sixteenth; 0 on both routes of the eighteenth and nineteenth (20 congestion rounds) | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
+| top timing at global route | slack not negative | second pass -376.1 ps, third pass -210.3 ps, fourth pass -178.9 ps (TNS -139.7 ns against -244.2) after repair; ninth pass's tree with the slew repair before the route -188.2 ps, TNS -70.8 ns, and with clock nets on M5 to M7 (tenth) -174.2 ps, TNS -61.5 ns, DR-14 -144.6 ps; twelfth (balance on the route) -196.1 ps, TNS -24.1 ns; fifteenth (bus chains) -207.0 ps, TNS -35.4 ns, hold -120.0 ps; sixteenth -189.3 ps, TNS -14.2 ns, hold -141.0 ps; nineteenth -62.3 ps, TNS -0.28 ns, hold -53.8 ps; eighteenth -55.4 ps, TNS -0.11 ns, hold -36.0 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
 | top routed | no router violation | second pass 263 markers after five router iterations (first pass 10,864 after one) | `runs/xattn_top_pass2.rst` |
 | top whole sign-off | SIGNOFF PASS | second pass: 21 checks pass; `routing`, `ir`, `drc`, `clocks` and `record` fail, `lvs`, `slack` and `electrical` are open (`gatesim` failed on a stale pending row and passes alone) | `runs/xattn_top_pass2_signoff.rst` |
 | top cells | sign-off size limit 54,000 (36,000 planned) | second pass 58,007 synthesized cells, 53,509 buffers and ties aside; eighth pass 53,415 and 49,223 (Specification, Planned sizes) | synthesis statistics; sign-off `size` on the second pass |
@@ -169,6 +182,12 @@ Closed at this commit:
   in two sessions that balances the tree again on the first route, the row
   bus repeaters sized before the route, signal wires estimated at M2 and
   M3, and no gate cloning after the tree (`runs/xattn_top_pass12.rst`).
+* The tree's roots held through the tree builder, which had copied a
+  register tap onto the port's net outside the distribution, the K/V
+  handshake pins beside their registers in the centre channel, a tap for
+  each collector select copy, the collector's pack registers laid out
+  toward their groups before global placement, and 20 congestion rounds at
+  global route (`runs/xattn_top_pass17.rst`).
 
 Open:
 
@@ -181,27 +200,29 @@ Open:
   2.5%, `routing` on 255 markers (55 shorts) and `lvs` on 35 shorts in the
   south strip. `electrical` finds 71 pins over the slew limit. `record` has
   no baseline row for the top yet.
-* The passes after the second carry the fixes for these causes, and none
-  is routed yet, because none meets the criteria for detailed routing (no
-  overflow, setup within about 30 ps). On the sixteenth pass, at global
-  route (`runs/xattn_top_pass12.rst`):
-  * 42 K/V stream input endpoints miss, worst `kv_valid` into the
-    ingress's row count at -189.3 ps. The path from the south edge crosses
-    about 450 um of wire, and its 500 ps budget counts from the mean arrival
-    while its registers are clocked early in their subtree.
-  * 262 register endpoints miss, worst collector lane 2's select copies
-    into `pack_q` at -120.0 ps: the copies are clocked at 862.9 ps (late
-    derate) and `pack_q` at 687.2 ps (early derate), and the path crosses
-    two mux stages with about 100 ps of wire each.
-  * Hold at FF misses by up to 141.0 ps in collector lane 3. The tree's hold
-    repair runs on the estimate, and the routed ECO has not run on these
-    passes.
+* The passes after the second carry the fixes for these causes. None met
+  the criteria for detailed routing (no overflow, setup within about
+  30 ps) at global route. On the eighteenth pass, the flow's present state
+  (`runs/xattn_top_pass17.rst`):
+  * `out_ready` into `u_heads.scanning_any` (-55.4 ps) and `u_heads.irq`
+    (-53.4 ps) miss setup: about 150 um from the result stream's pins and
+    twelve levels of logic, against a budget that counts from the mean
+    arrival while the registers are clocked with the early derate. Every
+    register endpoint meets setup. Clocking the port capture registers
+    30 ps late (twentieth pass) drew a hold buffer onto `kv_last` at its
+    pin and was not kept.
+  * Hold at FF misses by up to 36.0 ps, from `qry_data` into the query
+    registers. The routed ECO is meant for it.
+  * Holding the tree's roots through the tree builder raised the branch
+    arrivals to about 900 ps (about 780 ps on the nineteenth pass) and left
+    81 clock pins over 60 ps at SS after the tree.
   * The router lays long nets on M2 and M3, and marking them for the upper
-    layers overflowed the bands (249,159 overflows for all nets over 80 um,
-    6,412 for the 3,928 worst), so the group bus needs M2 as well. A fresh
+    layers overflowed the bands (`runs/xattn_top_pass12.rst`). A fresh
     route of one netlist moved the worst slack by up to 123 ps.
-  * 493 overflows remain before repair on the second route, and the tree's
-    subtrees leave 48 clock pins over 60 ps at SS.
+* The nineteenth pass (-62.3 ps on nine endpoints at global route, eight of
+  them in collector lane 2, no overflow) was routed in detail. Its routed
+  figures are in its own record, and it has no sign-off run, flat timing or
+  IR drop yet.
 * The routed ECO has not run through detailed routing at the top. The
   top's hand-off views exist only from the second pass's database.
 * IR at the sustained workload (tiles at 66.1 mW, 1,694 mA per rail): the
