@@ -1120,8 +1120,11 @@ along the spine with taps of equal length to the 16 tile clock pins.
 
 The tile's own insertion is kept at about 150 ps, an M5 tree of strong
 buffers. The top's registers and SRAM clock pins are balanced to the routed
-tile's measured pin-to-register latency. No clock tree has been built at
-either level yet, so neither figure is measured.
+tile's measured pin-to-register latency. The routed tile measures 224 ps at
+SS (its slow timing view). The top's branches, tile pins included, are
+balanced again at global route, to about 770 to 800 ps on the nineteenth
+pass and about 900 ps on the eighteenth (run record "Top, seventeenth to
+nineteenth passes").
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -1134,7 +1137,10 @@ the 12 macros), which is why the top gets the larger share and its supply
 feeds are bump-sized, on the M9 straps at a pitch of 40 um or less over the
 spine. Both drop figures are estimates. The tile carries M1-M2 rails and M5-M6
 straps with power pins on M6. The top adds M7 straps onto the tile and SRAM
-grids and an M8-M9 mesh. IR drop is not measured at either level yet.
+grids and an M8-M9 mesh. The measured drops are in the run records "Tile
+sign-off, first full run", "Top sign-off on the second pass" and "Top IR
+drop at the sustained workload". No pass of the top after the second has
+been measured on a routed database.
 
 Modes
 -----
