@@ -149,12 +149,34 @@ into one of the later registers, and the long paths behind it read
 -156.8 ps after the tree (-1.7 ns TNS). The pass was stopped in its
 global route, and the change is not part of the flow.
 
+Detailed route
+--------------
+
+The nineteenth pass's global route was ready first, so its detailed route
+started then, by ORFS's own target on 12 threads with four passes. Its
+first pass left 39,254 markers (14,772 of them end-of-line keep-outs on
+M2) in 26 min at 29 GB, and its second 9,994. In its third pass the kernel
+killed it for lack of memory (31.8 GB at the peak), while a CI run, a tree
+stage and a global route shared the machine. The eighteenth pass, the
+flow's present state and the nearest to the criteria (no overflow, two
+endpoints at -55 ps), was then routed alone, by the same target:
+
+=========================== ================ ================
+detailed route pass         nineteenth       eighteenth
+=========================== ================ ================
+first: markers              39,254 (26 min)  41,344 (25 min)
+second: markers             9,994            10,277 (31 min)
+third                       killed (memory)  running at this record
+=========================== ================ ================
+
+Most markers of the second pass are end-of-line keep-outs (4,863 on M2)
+and spacing on M2 and M3, and 1,210 are shorts. The eighteenth pass's
+route was still in its third pass when this record was written, so there
+is no routed database, routed timing or GDS of these passes yet.
+
 Not run
 -------
 
-The eighteenth pass is the flow's present state and the nearest to the
-criteria for detailed routing (no overflow, two endpoints at -55 ps). The
-nineteenth pass, whose global route was ready first, is the one routed in
-detail; its record follows in "Top, nineteenth pass routed". No pass after
-the second has a sign-off run, flat timing or IR drop on a routed database.
+No pass after the second has a sign-off run, a routed ECO, flat timing or
+IR drop on a routed database.
 

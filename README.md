@@ -55,8 +55,10 @@ registers out toward its group before global placement. The eighteenth
 pass reads -55.4 ps and -0.11 ns at global route on two endpoints
 (`out_ready` into the head states), with no overflow, which is close to but
 not inside the criteria for detailed routing (no overflow, setup within
-about 30 ps). The nineteenth pass (-62.3 ps on nine endpoints, no overflow)
-was routed in detail.
+about 30 ps). Its detailed route, started to learn what the routed
+database still holds, left 10,277 markers after its second of four passes
+and had not finished at this commit. The nineteenth pass's route was
+killed for lack of memory in its third pass.
 A supply grid sized for the sustained workload's 1,694 mA per rail reads
 1.56% and 1.88% in a scratch test (`runs/top_ir_mesh.rst`).
 
@@ -71,10 +73,9 @@ ninth pass's placement, the thirteenth the flow of `7d11d19` from synthesis,
 the fifteenth the tree and global route of `3376814` on the thirteenth
 pass's placement, and the sixteenth the flow of `fe3fa55` from synthesis
 (`make top-groute TOP_VARIANT=p16`). The nineteenth pass ran the flow of
-`8056cd2` from synthesis to global route, and its detailed route ran by
-ORFS's own targets on that database. The eighteenth ran the flow of
-`88a416e`, through placement by make and its tree and global route by ORFS's
-own targets. The power figures come from
+`8056cd2` from synthesis to global route. The eighteenth ran the flow of
+`88a416e`, through placement by make and its tree, global route and
+detailed route by ORFS's own targets. The power figures come from
 `make power` as committed in `56684e6`, and the top's hand-off views from
 `2a833aa`.
 
@@ -219,10 +220,12 @@ Open:
   * The router lays long nets on M2 and M3, and marking them for the upper
     layers overflowed the bands (`runs/xattn_top_pass12.rst`). A fresh
     route of one netlist moved the worst slack by up to 123 ps.
-* The nineteenth pass (-62.3 ps on nine endpoints at global route, eight of
-  them in collector lane 2, no overflow) was routed in detail. Its routed
-  figures are in its own record, and it has no sign-off run, flat timing or
-  IR drop yet.
+* No pass after the second has a routed database. The eighteenth pass's
+  detailed route left 41,344 markers after its first pass and 10,277 after
+  its second, and had not finished at this commit; the nineteenth pass's
+  was killed for lack of memory in its third pass, with a CI run and two
+  other stages beside it (`runs/xattn_top_pass17.rst`). So no pass after
+  the second has a sign-off run, routed timing, flat timing or IR drop.
 * The routed ECO has not run through detailed routing at the top. The
   top's hand-off views exist only from the second pass's database.
 * IR at the sustained workload (tiles at 66.1 mW, 1,694 mA per rail): the
