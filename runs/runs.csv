@@ -63,5 +63,5 @@ xattn_top_pass17_place,placement,-1096.4,,,,,,"pack bits moved after global plac
 xattn_top_pass19_groute,global route,-62.3,-277.7,-53.8,0,,,"flow of 8056cd2 from synthesis (tree builder's tap copies as branches, a tap per select copy, K/V handshake pins in the centre channel, 20 congestion rounds); placement -4.2 ps, tree -78.8 ps and -1.3 ns; branches 754-807 ps on the second route; 9 failing endpoints (8 in collector lane 2, qry_valid into the query gate); DR-14 +142.7 ps, SRAM to row register +9.3 ps, DR-15 +4.8 ps; no congestion after repair"
 xattn_top_pass18_groute,global route,-55.4,-108.9,-36.0,0,,,"pack blocks held through global placement, roots held through the tree builder, gates at their sinks' centre; placement -1.6 ps, tree -48.7 ps and -0.27 ns, 81 clock pins over 60 ps; branches 878-926 ps on the second route; 2 failing endpoints (out_ready into u_heads.scanning_any and irq); DR-14 +121.1 ps, SRAM to row register +2.5 ps, DR-15 +8.1 ps; tree and global route by ORFS targets on the pass's placement"
 xattn_top_pass20_cts,clock tree,-156.8,-1714.6,8.1,,,,"eighteenth pass's placement with 62 port capture registers on taps balanced 30 ps late: the tree's hold repair put a BUFx2 on kv_last at its pin; stopped, not kept"
-xattn_top_pass19_route,detailed route (killed),,,,,9994,,"ORFS do-5_2_route on the nineteenth pass's global route, 12 threads, four passes: 39,254 markers after the first, 9,994 after the second; killed for lack of memory in the third (31.8 GB peak) with a CI run and two stages beside it"
-xattn_top_pass18_route,detailed route (running),,,,,10277,,"ORFS do-5_2_route on the eighteenth pass's global route, 12 threads, four passes, alone on the machine: 41,344 markers after the first (25 min), 10,277 after the second (31 min); still in its third pass at this commit"
+xattn_top_pass19_route,detailed route (killed),,,,,9994,,"ORFS do-5_2_route on the nineteenth pass's global route, 12 threads, five passes set: 39,254 markers after the first, 9,994 after the second; killed for lack of memory in the third (31.8 GB peak) with a CI run and two stages beside it"
+xattn_top_pass18_route,detailed route,,,,,104,,"ORFS do-5_2_route on the eighteenth pass's global route, 12 threads, five passes (DETAILED_ROUTE_END_ITERATION 4), alone on the machine: 41,344, 10,277, 8,633, 618 and 104 markers (17 shorts); 1 h 17 min, 32.0 GB; extraction and final report not finished at this commit"

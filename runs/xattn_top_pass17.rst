@@ -153,7 +153,8 @@ Detailed route
 --------------
 
 The nineteenth pass's global route was ready first, so its detailed route
-started then, by ORFS's own target on 12 threads with four passes. Its
+started then, by ORFS's own target on 12 threads with the flow's limit of
+five passes (``DETAILED_ROUTE_END_ITERATION`` 4). Its
 first pass left 39,254 markers (14,772 of them end-of-line keep-outs on
 M2) in 26 min at 29 GB, and its second 9,994. In its third pass the kernel
 killed it for lack of memory (31.8 GB at the peak), while a CI run, a tree
@@ -166,13 +167,26 @@ detailed route pass         nineteenth       eighteenth
 =========================== ================ ================
 first: markers              39,254 (26 min)  41,344 (25 min)
 second: markers             9,994            10,277 (31 min)
-third                       killed (memory)  running at this record
+third: markers              killed (memory)  8,633
+fourth: markers                              618
+fifth: markers                               104
 =========================== ================ ================
 
-Most markers of the second pass are end-of-line keep-outs (4,863 on M2)
-and spacing on M2 and M3, and 1,210 are shorts. The eighteenth pass's
-route was still in its third pass when this record was written, so there
-is no routed database, routed timing or GDS of these passes yet.
+The eighteenth pass's route took 1 h 17 min on 12 threads and 32.0 GB at
+its peak, and wrote ``5_2_route.odb``. Its fill, extraction and final
+report were still running when this record was written, so there is no
+routed timing, GDS, routed ECO or sign-off run of it yet. Of its 104 markers, 17 are shorts (11 on M2), 36 end-of-line
+keep-outs and spacing on M5 and M6 (18 each), and the rest end-of-line and
+cut spacing:
+
+::
+
+  Viol/Layer          M2     M3     V3     M4     M5     V5     M6
+  CutSpcTbl            0      0      1      0      0      1      0
+  EOL                  5      1      0      1      0      0      1
+  Metal Spacing        3      1      0      1     18      0     18
+  Short               11      3      0      1      0      0      2
+  eolKeepOut          27      3      0      3      2      0      1
 
 Not run
 -------

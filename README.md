@@ -55,10 +55,10 @@ registers out toward its group before global placement. The eighteenth
 pass reads -55.4 ps and -0.11 ns at global route on two endpoints
 (`out_ready` into the head states), with no overflow, which is close to but
 not inside the criteria for detailed routing (no overflow, setup within
-about 30 ps). Its detailed route, started to learn what the routed
-database still holds, left 10,277 markers after its second of four passes
-and had not finished at this commit. The nineteenth pass's route was
-killed for lack of memory in its third pass.
+about 30 ps). Its detailed route, run to learn what the routed database
+still holds, ends with 104 router markers (17 shorts) after five passes;
+its extraction and final report had not finished at this commit. The
+nineteenth pass's route was killed for lack of memory in its third pass.
 A supply grid sized for the sustained workload's 1,694 mA per rail reads
 1.56% and 1.88% in a scratch test (`runs/top_ir_mesh.rst`).
 
@@ -220,12 +220,13 @@ Open:
   * The router lays long nets on M2 and M3, and marking them for the upper
     layers overflowed the bands (`runs/xattn_top_pass12.rst`). A fresh
     route of one netlist moved the worst slack by up to 123 ps.
-* No pass after the second has a routed database. The eighteenth pass's
-  detailed route left 41,344 markers after its first pass and 10,277 after
-  its second, and had not finished at this commit; the nineteenth pass's
+* The eighteenth pass's detailed route ends with 104 router markers, 17 of
+  them shorts (41,344 after its first pass), and its extraction and final
+  report were still running at this commit. The nineteenth pass's route
   was killed for lack of memory in its third pass, with a CI run and two
-  other stages beside it (`runs/xattn_top_pass17.rst`). So no pass after
-  the second has a sign-off run, routed timing, flat timing or IR drop.
+  other stages beside it (`runs/xattn_top_pass17.rst`). No pass after the
+  second has routed timing, a routed ECO, a sign-off run, flat timing or IR
+  drop.
 * The routed ECO has not run through detailed routing at the top. The
   top's hand-off views exist only from the second pass's database.
 * IR at the sustained workload (tiles at 66.1 mW, 1,694 mA per rail): the
