@@ -64,4 +64,4 @@ xattn_top_pass19_groute,global route,-62.3,-277.7,-53.8,0,,,"flow of 8056cd2 fro
 xattn_top_pass18_groute,global route,-55.4,-108.9,-36.0,0,,,"pack blocks held through global placement, roots held through the tree builder, gates at their sinks' centre; placement -1.6 ps, tree -48.7 ps and -0.27 ns, 81 clock pins over 60 ps; branches 878-926 ps on the second route; 2 failing endpoints (out_ready into u_heads.scanning_any and irq); DR-14 +121.1 ps, SRAM to row register +2.5 ps, DR-15 +8.1 ps; tree and global route by ORFS targets on the pass's placement"
 xattn_top_pass20_cts,clock tree,-156.8,-1714.6,8.1,,,,"eighteenth pass's placement with 62 port capture registers on taps balanced 30 ps late: the tree's hold repair put a BUFx2 on kv_last at its pin; stopped, not kept"
 xattn_top_pass19_route,detailed route (killed),,,,,9994,,"ORFS do-5_2_route on the nineteenth pass's global route, 12 threads, five passes set: 39,254 markers after the first, 9,994 after the second; killed for lack of memory in the third (31.8 GB peak) with a CI run and two stages beside it"
-xattn_top_pass18_route,detailed route,,,,,104,,"ORFS do-5_2_route on the eighteenth pass's global route, 12 threads, five passes (DETAILED_ROUTE_END_ITERATION 4), alone on the machine: 41,344, 10,277, 8,633, 618 and 104 markers (17 shorts); 1 h 17 min, 32.0 GB; extraction and final report not finished at this commit"
+xattn_top_pass18_route,final report,-156.5,-4229.3,-32.1,,104,,"ORFS do-5_2_route on the eighteenth pass's global route, 12 threads, five passes (DETAILED_ROUTE_END_ITERATION 4), alone on the machine: 41,344, 10,277, 8,633, 618 and 104 markers (17 shorts); 1 h 17 min, 32.0 GB; final stage and GDS by ORFS targets; worst kv_data into the write data register (met at global route)"

@@ -173,9 +173,21 @@ fifth: markers                               104
 =========================== ================ ================
 
 The eighteenth pass's route took 1 h 17 min on 12 threads and 32.0 GB at
-its peak, and wrote ``5_2_route.odb``. Its fill, extraction and final
-report were still running when this record was written, so there is no
-routed timing, GDS, routed ECO or sign-off run of it yet. Of its 104 markers, 17 are shorts (11 on M2), 36 end-of-line
+its peak. The final stage (fill, extraction with each corner reading the
+SPEF, report) and the GDS followed by ORFS's own targets. The final report
+(``6_final_timing.rpt``) reads:
+
+::
+
+  worst slack max -156.5
+  tns max -4229.3
+  worst slack min -32.1
+
+The worst setup paths are ``kv_data`` into the write data register at
+channel 1's mouth (-156.5 ps), which met setup at global route, so the
+detailed route lengthened the encoder stream's port nets; the cause is not
+yet read. Pins over the 320 ps slew limit remain (worst 506 ps). No routed
+ECO or sign-off run has read this database yet. Of its 104 markers, 17 are shorts (11 on M2), 36 end-of-line
 keep-outs and spacing on M5 and M6 (18 each), and the rest end-of-line and
 cut spacing:
 

@@ -56,9 +56,11 @@ pass reads -55.4 ps and -0.11 ns at global route on two endpoints
 (`out_ready` into the head states), with no overflow, which is close to but
 not inside the criteria for detailed routing (no overflow, setup within
 about 30 ps). Its detailed route, run to learn what the routed database
-still holds, ends with 104 router markers (17 shorts) after five passes;
-its extraction and final report had not finished at this commit. The
-nineteenth pass's route was killed for lack of memory in its third pass.
+still holds, ends with 104 router markers (17 shorts) after five passes,
+and its final report reads -156.5 ps and -4.2 ns setup and -32.1 ps hold,
+worst on `kv_data` into the write data register, which met setup at global
+route. The nineteenth pass's route was killed for lack of memory in its
+third pass.
 A supply grid sized for the sustained workload's 1,694 mA per rail reads
 1.56% and 1.88% in a scratch test (`runs/top_ir_mesh.rst`).
 
@@ -221,12 +223,14 @@ Open:
     layers overflowed the bands (`runs/xattn_top_pass12.rst`). A fresh
     route of one netlist moved the worst slack by up to 123 ps.
 * The eighteenth pass's detailed route ends with 104 router markers, 17 of
-  them shorts (41,344 after its first pass), and its extraction and final
-  report were still running at this commit. The nineteenth pass's route
-  was killed for lack of memory in its third pass, with a CI run and two
-  other stages beside it (`runs/xattn_top_pass17.rst`). No pass after the
-  second has routed timing, a routed ECO, a sign-off run, flat timing or IR
-  drop.
+  them shorts (41,344 after its first pass). Its final report reads
+  -156.5 ps and -4.2 ns setup and -32.1 ps hold, worst on `kv_data` into
+  the write data register at channel 1's mouth, where the route lengthened
+  the port nets; the cause is not read yet, and pins over the slew limit
+  remain. The nineteenth pass's route was killed for lack of memory in its
+  third pass, with a CI run and two other stages beside it
+  (`runs/xattn_top_pass17.rst`). No pass after the second has a routed ECO,
+  a sign-off run, flat timing or IR drop.
 * The routed ECO has not run through detailed routing at the top. The
   top's hand-off views exist only from the second pass's database.
 * IR at the sustained workload (tiles at 66.1 mW, 1,694 mA per rail): the
