@@ -1,8 +1,9 @@
 # ROUTED ECO
-# Hold, slew and capacitance are repaired on the routed database with its own
-# extraction, and only the touched nets are routed again. The result is a flow
-# variant of its own (6_eco.odb), whose final stage extracts and reports it
-# like any other, so the routed database stays as it is.
+# Setup, hold, slew and capacitance are repaired on the routed database with
+# its own extraction, and only the touched nets are routed again. At the top
+# the clock branches are balanced once more on that extraction first. The
+# result is a flow variant of its own (6_eco.odb), whose final stage extracts
+# and reports it like any other, so the routed database stays as it is.
 ECO_SCRIPT = flow/common/eco_route.tcl
 
 # Leftover hold endpoints get this cell. The flow's dont-use list bars the HB
@@ -27,10 +28,12 @@ TOP_ECO_ORFS = $(call TOP_BACKEND_ORFS,$(1),$(TOP_ECO_SETTINGS) $(2))
 TOP_ECO_RUN = RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
 	ECO_ODB=$(TOP_ECO_INPUT)/6_final.odb ECO_SPEF=$(TOP_ECO_INPUT)/6_final.spef \
 	ECO_SDC=$(CURDIR)/flow/xattn_top/xattn_top.sdc ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
-	ECO_SLEW_FREE_PORTS=test_mode ECO_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES)
+	ECO_SLEW_FREE_PORTS=test_mode ECO_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) \
+	ECO_CLOCK_BALANCE=$(CURDIR)/flow/xattn_top/groute_balance.tcl
 
 $(TOP_ECO_STAMPS)/eco.hash: $(TOP_ECO_INPUT_STAMP) FORCE
 	@$(STAMP) $@ $< $(ECO_SCRIPT) flow/xattn_top/xattn_top.sdc flow/xattn_top/backend.mk flow/xattn_top/route.mk \
+	  flow/xattn_top/groute_balance.tcl \
 	  flow/xattn_top/final.mk flow/xattn_top/final_rc.tcl flow/xattn_top/final_report.tcl \
 	  $(TOP_BACKEND_KEYS) $(TOP_ECO_SETTINGS) $(TOP_ECO_RUN)
 

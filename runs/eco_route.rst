@@ -14,9 +14,16 @@ The routed database is only read.
 The steps are the ones in the ECO notes of ``signoff help closing``:
 
 - ``remove_fillers`` and ``global_route -start_incremental``
+- at the top, the clock balance of the global route stage
+  (``groute_balance.tcl``) once more on the routed extraction: pads
+  (``clock_pad_eco_*``) are added to early branches and taken from late
+  ones, toward the median branch arrival
 - ``repair_design`` with the flow's 20% slew and capacitance margins, with
   ``test_mode`` released from its case analysis at the top, as at global
   route
+- ``repair_timing -setup``, so that the hold repair after it keeps what it
+  gained (added for the eighteenth pass, see "Top, eighteenth pass: routed
+  ECO and sign-off")
 - ``repair_timing -hold`` with the flow's hold margin (10 ps at the top,
   15 ps in the tile), then an ``HB1xp67`` delay cell by ``insert_buffer``
   in front of each endpoint that is still negative (RSZ-0064)

@@ -65,3 +65,4 @@ xattn_top_pass18_groute,global route,-55.4,-108.9,-36.0,0,,,"pack blocks held th
 xattn_top_pass20_cts,clock tree,-156.8,-1714.6,8.1,,,,"eighteenth pass's placement with 62 port capture registers on taps balanced 30 ps late: the tree's hold repair put a BUFx2 on kv_last at its pin; stopped, not kept"
 xattn_top_pass19_route,detailed route (killed),,,,,9994,,"ORFS do-5_2_route on the nineteenth pass's global route, 12 threads, five passes set: 39,254 markers after the first, 9,994 after the second; killed for lack of memory in the third (31.8 GB peak) with a CI run and two stages beside it"
 xattn_top_pass18_route,final report,-156.5,-4229.3,-32.1,,104,,"ORFS do-5_2_route on the eighteenth pass's global route, 12 threads, five passes (DETAILED_ROUTE_END_ITERATION 4), alone on the machine: 41,344, 10,277, 8,633, 618 and 104 markers (17 shorts); 1 h 17 min, 32.0 GB; final stage and GDS by ORFS targets; worst kv_data into the write data register (met at global route)"
+xattn_top_pass18_eco,routed ECO (detailed route failed),-3.7,,10.0,0,14747,,"make top-eco on the eighteenth pass's routed database, 12 threads: with the project SDC on the flow's extraction it read -166.6 ps and -4.6 ns setup (115 endpoints) and -33.9 ps hold (464 endpoints) before; clock balance on the extraction (33 pads moved), slew repair (737 buffers), setup repair (205 resized), hold repair; figures after repair with the new nets unrouted; the incremental global route counted 0.78% of the tracks in use, and the router went from 57,061 to 14,747 markers in five passes (1 h 19 min, 37.6 GB); not used"

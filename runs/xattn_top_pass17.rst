@@ -184,12 +184,13 @@ SPEF, report) and the GDS followed by ORFS's own targets. The final report
   worst slack min -32.1
 
 The worst setup paths are ``kv_data`` into the write data register at
-channel 1's mouth (-156.5 ps), which met setup at global route, so the
-detailed route lengthened the encoder stream's port nets; the cause is not
-yet read. Pins over the 320 ps slew limit remain (worst 506 ps). No routed
-ECO or sign-off run has read this database yet. Of its 104 markers, 17 are shorts (11 on M2), 36 end-of-line
-keep-outs and spacing on M5 and M6 (18 each), and the rest end-of-line and
-cut spacing:
+channel 1's mouth (-156.5 ps), which met setup at global route. The run
+record "Top, eighteenth pass: routed ECO and sign-off" reads the cause: the
+extracted route made the K/V data gate's branch the earliest, and the tree
+stage's hold buffers sit on both sides of each bit's port buffer. Pins
+over the 320 ps slew limit remain (worst 506 ps). Of its 104 markers, 17
+are shorts (11 on M2), 36 end-of-line keep-outs and spacing on M5 and M6
+(18 each), and the rest end-of-line and cut spacing:
 
 ::
 
@@ -203,6 +204,8 @@ cut spacing:
 Not run
 -------
 
-No pass after the second has a sign-off run, a routed ECO, flat timing or
-IR drop on a routed database.
+When this record was written, no pass after the second had a sign-off
+run, a routed ECO, flat timing or IR drop on a routed database. The
+eighteenth pass's are in the run record "Top, eighteenth pass: routed ECO
+and sign-off".
 

@@ -68,6 +68,13 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# The global router keeps no demand from a database that it reads, so an
+# incremental route alone lays the touched nets over an empty die. On the
+# eighteenth pass it counted 0.78% of the tracks in use against 14.67% on
+# the pass's own route, and detailed routing ended with 14,747 markers. A
+# full route first gives every net its demand.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
 if {!$have_spef} {
   estimate_parasitics -global_routing
@@ -95,6 +102,19 @@ foreach inst [$block getInsts] {
   dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# CLOCK BALANCE ON THE EXTRACTION
+# The branches were balanced on the global route, and the extracted route
+# moves them again (the eighteenth pass spread from 845 to 909 ps). Where the
+# flow names a balance script, it moves pads once more on the routed
+# parasitics, and the new pads are legalized with the repair's cells below.
+if {[env_var_exists_and_non_empty ECO_CLOCK_BALANCE]} {
+  set ::balance_moves 1
+  set ::balance_legalize 0
+  set ::balance_stem clock_pad_eco
+  set ::balance_report 6_eco_branches.rpt
+  source $::env(ECO_CLOCK_BALANCE)
+}
+
 # REPAIR
 # The flow holds test_mode by case analysis, and the repair skips a constant
 # net, so the listed ports are released for the slew repair only.
@@ -107,6 +127,10 @@ repair_design_helper
 if {[llength $free_ports]} {
   set_case_analysis 0 $free_ports
 }
+
+# Setup comes before hold, so that the hold repair keeps what it gained.
+repair_timing_helper -setup
+eco_report setup
 repair_timing_helper -hold
 
 # repair_timing can leave a few hold endpoints behind (RSZ-0064). Each gets

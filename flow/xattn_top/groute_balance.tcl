@@ -7,7 +7,8 @@
 # routed again in a session of its own (groute_repair.tcl), because the setup
 # repair refused the parasitics of a second route in this one (EST-0104).
 # That session sources this script again with ::balance_moves at 0, for the
-# report alone.
+# report alone. The routed ECO sources it with its own pad names and leaves
+# the legalization to its own placement step.
 set block [ord::get_db_block]
 set balance_pad [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 
@@ -150,6 +151,7 @@ puts $report [format "%-56s %6s %8s %5s %6s" root leaves arrival pads change]
 set removed 0
 set added 0
 set pad_index 0
+set pad_stem [expr {[info exists ::balance_stem] ? $::balance_stem : "clock_pad_route"}]
 foreach branch [lsort -real -index 2 $branches] {
   lassign $branch root leaves arrival pads
   set change [expr {$::balance_moves ? int(round(($target - $arrival) / $pad_delay)) : 0}]
@@ -178,8 +180,8 @@ foreach branch [lsort -real -index 2 $branches] {
     set net [$root getNet]
     $root disconnect
     for {set stage 0} {$stage < $change} {incr stage} {
-      set pad [odb::dbInst_create $block $balance_pad clock_pad_route_$pad_index]
-      set pad_net [odb::dbNet_create $block clock_pad_route_${pad_index}_net]
+      set pad [odb::dbInst_create $block $balance_pad ${pad_stem}_$pad_index]
+      set pad_net [odb::dbNet_create $block ${pad_stem}_${pad_index}_net]
       $pad_net setSigType CLOCK
       [$pad findITerm A] connect $net
       [$pad findITerm Y] connect $pad_net
@@ -196,7 +198,7 @@ foreach branch [lsort -real -index 2 $branches] {
     [llength $leaves] $arrival [llength $pads] $change]
 }
 close $report
-if {$::balance_moves} {
+if {$::balance_moves && !([info exists ::balance_legalize] && !$::balance_legalize)} {
   detailed_placement
 }
 utl::info FLW 916 [format "Clock balance on the route: %d branches %.1f to %.1f ps, target %.1f ps, %d pads removed, %d added." \

@@ -41,6 +41,10 @@ proc insert_port_buffer {block port master} {
     [$buffer findITerm Y] connect $outer
   }
   odb::dbNet_destroy $net
+
+  # write_verilog joins an input port to its net only when the net has the
+  # port's name, so the buffer's input was left floating in the netlist.
+  $outer rename [$port getName]
   $buffer setLocation {*}[pin_site $port]
   $buffer setPlacementStatus PLACED
   return $buffer
