@@ -128,11 +128,72 @@ Sign-off
 --------
 
 ``signoff run signoff/xattn_top.toml -D top_run=p18 -D top_eco=p18 --out
-build/signoff/xattn_top.p18 -j 12 --record`` on the eighteenth pass's
-routed database, without the ECO.
+build/signoff/xattn_top.p18 -j 10 --record`` at ``67e9759``, on the
+eighteenth pass's routed database without the ECO. A first try at
+``-j 12`` was killed for lack of memory after 30 min, when its own Python
+process held 31 GB while the final stage ran beside it; the run that counts
+ran with only the own checks beside it.
+
+=============  =============================  ==============================
+check          second pass                    eighteenth pass
+=============  =============================  ==============================
+structure      pass                           pass (after the net names)
+gatesim        fail (stale pending row)       pass
+slack          setup -259.5 ps at SS on       setup -166.6 ps at SS on 114
+               2,814 endpoints, hold          endpoints, output setup
+               -73.9 ps at FF on 3,172,       -10.8 ps (``out_valid``), hold
+               shift setup -622 ps            -31.9 ps at FF on 457, shift
+                                              setup met
+clocks         port skew 81.7 ps, 124 clock   port skew inside 55.6 ps at
+               pins over 60 ps at TT          every corner, 33 clock pins
+                                              over 60 ps at TT (worst
+                                              152.1 ps)
+electrical     71 pins over 0.32 ns at SS,    905 pins over 0.32 ns at SS
+               three unbuffered scan ports    (worst 0.506 ns), every port
+                                              buffered
+lvs            35 shorts                      13 shorts
+ir             3.29% (tiles idle), 5.83%      VDD 5.74%, VSS 3.00% at the
+               VDD at the workload            workload
+drc            14,381 V6 spacing markers in the   160 M5.W.3, 2 M4.S.2 and 1
+               SRAM grids, 39 near router     V5.S.1-2-3 markers, no V6
+               markers                        marker (1,101 windows)
+routing        255 markers, 55 shorts         not reported when this was
+                                              written
+=============  =============================  ==============================
+
+The worst setup path in func at SS is the scan hop from tile 15's
+``scan_out[3]`` into a select copy of collector lane 3 (-166.6 ps), which
+func mode times with ``scan_en`` held at 0. The other misses are the
+``kv_data`` bits read above (-151.4 ps), the request queues' popped flags
+and their copies, and the arbiter's tile valid registers. Hold misses at
+FF are the SRAM write data registers behind the K/V write data registers
+and the insert registers, by up to 31.9 ps, as the routed ECO's session
+found.
+
+The worst drop is no longer in the tiles but among the clock pads between
+the SRAMs at the spine's centre (VDD 40.2 mV at ``clock_pad_204``, x =
+709 um, y = 261 um), where the cells sit in channels between macros.
+
+Own checks
+----------
+
+* ``make check-targets`` on this database: PASS (top utilization 51.5%,
+  SLVT 10.0%, channels 11.88 um).
+* ``make top-scan-shift``: PASS, 17 chains, 6,338 cycles at 10 ns, largest
+  process 3.2 GB.
+* ``make flat-timing`` at SS: FAIL on setup (-145.4 ps, 112 endpoints),
+  hold (-48.9 ps, 122) and clock skew over both levels (180.2 ps against
+  100 ps, tile flops at 821.1 to 898.3 ps and top flops at 831.9 to
+  967.2 ps). DR-14 reads +225.1 ps and DR-15 +138.4 ps. At FF, setup is met
+  (+55.5 ps) and hold misses by 41.0 ps on 464 endpoints; the kernel then
+  killed that session for lack of memory, with the sign-off run beside it,
+  before its skew figures, so FF flat skew is not measured.
 
 Not run
 -------
 
 * The routed ECO with the full global route, and so no ECO database of this
-  pass.
+  pass. Sign-off judged the routed database as the route left it.
+* Flat skew at FF (killed, see above).
+* The top's hand-off views from this database; they exist from the second
+  pass's.

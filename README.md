@@ -13,56 +13,45 @@ collector, the valid/ready streams and the APB registers.
 
 ![Routed top, signal wires on M4 to M7](runs/xattn_top_routed.png)
 
-The picture is the routed top of the second pass, signal wires on M4 to M7
-without the supply grid (`runs/xattn_top_pass2.rst`): two rows of eight
-tiles (south row R0, north row MX) facing the spine, the 12 SRAM macros in
-its centre, and each group bus in a band along its tile row. The placement
+The picture is the routed top of the eighteenth pass, signal wires on M4
+to M7 without the supply grid (`runs/xattn_top_pass18_signoff.rst`, drawn
+by `flow/xattn_top/picture_routed.tcl` on that pass's database): two rows
+of eight tiles (south row R0, north row MX) facing the spine, the 12 SRAM
+macros in its centre, and each group bus in a band along its tile row. The placement
 density is in `runs/xattn_top_placed.png` and the routed tile in
 `runs/xattn_tile_routed.png`.
 
 **Status: not signed off.** The tile is routed to GDS and its whole
 sign-off run ends SIGNOFF PASS, and its hand-off views pass their read-back
-check. The top has been taken to GDS twice, and the second pass's whole
-sign-off run, `drc` and `lvs` included, is recorded with every failure in
-`signoff/pending` (`runs/xattn_top_pass2_signoff.rst`). Its worst miss was
-the group bus into the far tiles (DR-14, -259.5 ps), which later passes
-traced to the architecture: the bank read registers sat at the spine centre,
-565 um of wire from the far tiles, and neither stronger repeaters nor the
-router's layer options closed it. The RTL freeze was broken for one change,
-with that record as the reason: the crossbar now sits ahead of one row
-register per group, placed toward its tiles, after a review against the
-requirements and the specification (`runs/xattn_top_row_pipeline.rst`,
-design review rows DR-19 to DR-25). The top bench gives the same figures in
-every run. On the eighth pass, with that change and the placement of the
-spine's registers by script, placement reads -4.2 ps and the tree -13.3 ps
-(the fifth pass read -44.0 and -198.2 ps). At global route the later passes
-found three more causes (`runs/xattn_top_pass8.rst`,
-`runs/xattn_top_pass12.rst`): the tree's balance does not survive the route,
-the router lays the long nets on M2 and M3, and placement's repair grew each
-group bus bit's repeaters outward from the register, so that the path into
-the far tile doubled back on itself. The global route stage now balances the
-tree again on a first route, and the bus bits are rebuilt as straight
-repeater chains before the tree's repair, with the group row registers
-150 um nearer the banks. On the sixteenth pass every boundary path met
-timing at global route, and the design read -189.3 ps and -14.2 ns on 304
-endpoints, on the K/V stream's port inputs and the collector's lanes. The
-seventeenth to twentieth passes (`runs/xattn_top_pass17.rst`) found that the
-tree builder copied a register tap onto the port's net, outside the
-distribution, and now hold the tree's roots through it; they move the K/V
-handshake pins beside their registers in the centre channel, give the
-collector's select copies taps of their own and lay each lane's pack
-registers out toward its group before global placement. The eighteenth
-pass reads -55.4 ps and -0.11 ns at global route on two endpoints
-(`out_ready` into the head states), with no overflow, which is close to but
-not inside the criteria for detailed routing (no overflow, setup within
-about 30 ps). Its detailed route, run to learn what the routed database
-still holds, ends with 104 router markers (17 shorts) after five passes,
-and its final report reads -156.5 ps and -4.2 ns setup and -32.1 ps hold,
-worst on `kv_data` into the write data register, which met setup at global
-route. The nineteenth pass's route was killed for lack of memory in its
-third pass.
-A supply grid sized for the sustained workload's 1,694 mA per rail reads
-1.56% and 1.88% in a scratch test (`runs/top_ir_mesh.rst`).
+check. The top's eighteenth pass (flow of `88a416e`) is routed to GDS with
+104 router markers, and its whole sign-off run at `67e9759`
+(`runs/xattn_top_pass18_signoff.rst`) is the first since the second pass.
+Against the second pass it passes `structure`, `grid`, `power`, `macros`
+and the port skew of `clocks`, and it reads:
+
+* `slack`: setup -166.6 ps at SS on 114 endpoints (-259.5 ps on 2,814),
+  hold -31.9 ps at FF on 457 (-73.9 ps on 3,172). Shift setup is met, and
+  in flat timing the group buses and the tile requests meet setup (DR-14
+  +225.1 ps, DR-15 +138.4 ps).
+* `clocks`: port registers within the 55.6 ps window at every corner
+  (81.7 ps before), 33 clock pins over 60 ps at TT (124 before).
+* `electrical`: 905 pins over the slew limit at SS (71 before).
+* `lvs`: 13 shorts (35 before), where the router left its 17.
+* `ir`: 5.74% on VDD and 3.00% on VSS against 2.5%, worst among the clock
+  pads between the SRAMs in the spine's centre.
+* `drc`: 160 M5.W.3 markers (an M5 width that is an even multiple of the
+  minimum) near the spine's centre line, and three others, on the deck's
+  1,101 windows; no V6 spacing marker (14,381 before). The `routing` check
+  had not reported when this was written.
+
+Flat timing of both levels at SS reads -145.4 ps setup and -48.9 ps hold,
+and the clock skew over both levels is 180.2 ps against 100 ps. Scan shift
+and the target checks pass on this database. The routed ECO repaired setup
+to -3.7 ps and hold to +10.0 ps on its own estimate, but its detailed route
+failed (14,747 markers) because its incremental global route saw none of
+the other nets' demand; a full global route now comes first, and has not
+run at the top yet. The passes before this one and their causes are in the
+run records `runs/xattn_top_pass*.rst`.
 
 Figures name their run. The first pass ran the flow and RTL of `8063837`.
 The second pass ran the flow of `48a5f01` on the frozen RTL of `2733857`.
@@ -77,7 +66,9 @@ pass's placement, and the sixteenth the flow of `fe3fa55` from synthesis
 (`make top-groute TOP_VARIANT=p16`). The nineteenth pass ran the flow of
 `8056cd2` from synthesis to global route. The eighteenth ran the flow of
 `88a416e`, through placement by make and its tree, global route and
-detailed route by ORFS's own targets. The power figures come from
+detailed route by ORFS's own targets; its final stage ran again with the
+port net names of `67e9759`, and its sign-off run, scan shift, target
+checks and flat timing ran at `67e9759`. The power figures come from
 `make power` as committed in `56684e6`, and the top's hand-off views from
 `2a833aa`.
 
@@ -96,26 +87,26 @@ detailed route by ORFS's own targets. The power figures come from
 | tile utilization | 58% | 57.2% routed, die 149.3 x 100.7 um | sign-off, tile |
 | tile slew at FF | 0.32 ns | 0.295 ns worst | sign-off `electrical`, tile |
 | top placed timing at SS (ideal clocks, placed tile views) | WNS no worse than -55 ps | second pass -32.1 ps, TNS -157.5 ps; fourth pass -27.8 ps, fifth pass -44.0 ps; eighth pass -4.2 ps, TNS -24.7 ps | `runs/xattn_top_pass2.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
-| top timing, extracted (sign-off `slack`) | slack not negative | second pass: setup -259.5 ps at SS (2,814 endpoints), hold -73.9 ps at FF; first pass -492.6 ps | `runs/xattn_top_pass2_signoff.rst` |
+| top timing, extracted (sign-off `slack`) | slack not negative | eighteenth pass (routed, no ECO): setup -166.6 ps at SS (114 endpoints), hold -31.9 ps at FF (457), shift setup met; second pass: setup -259.5 ps at SS (2,814 endpoints), hold -73.9 ps at FF; first pass -492.6 ps | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst` |
 | top timing after the tree | slack not negative | second pass -163.3 ps, hold -151.5 ps; fourth pass (designed tree) -192.1 ps, hold +9.2 ps; fifth pass -198.2 ps; eighth pass (row pipeline change) -13.3 ps, TNS -139.0 ps, hold +9.8 ps; ninth pass -35.2 ps (port inputs), hold +9.8 ps; fifteenth pass (bus chains) -79.5 ps, TNS -11.1 ns, hold +9.8 ps; sixteenth -100.1 ps (K/V port inputs), TNS -9.7 ns, hold +9.7 ps; nineteenth -78.8 ps, TNS -1.3 ns; eighteenth -48.7 ps, TNS -0.27 ns, hold +9.5 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
-| row register to tile row register (DR-14) | slack not negative | bank read registers at the centre: flat at SS first pass -419.7 ps, second pass -199.3 ps; fourth pass -161.6 ps at global route. Group row registers (eighth pass): +43.1 ps at placement, SRAM to row register +117.6 ps; after the tree no longer among the worst paths (row register into tile 0 -5.3 ps); at global route tenth pass -144.6 ps, fifteenth pass (straight bus chains) +246.2 ps with SRAM to row register -131.6 ps; sixteenth (registers 150 um nearer the banks) +140.3 ps, SRAM to row register +40.6 ps; eighteenth +121.1 ps and +2.5 ps | `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
-| tile request to queue register (DR-15) | slack not negative | flat at SS: first pass -113.5 ps, second pass +68.2 ps; at global route third pass -51.5 ps, fourth pass -31.6 ps; sixteenth pass +1.7 ps; eighteenth +8.1 ps | `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
-| clk_core skew over both levels | 100 ps | flat timing, second pass 179.1 ps at SS, 160.0 ps at FF (first pass 520.5 and 352.7 ps); after the designed tree, placement estimate, every top leaf and tile flop within 41 ps at SS on the fifth pass and 57 ps on the ninth (subtrees split for slew), not yet flat-timed | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
+| row register to tile row register (DR-14) | slack not negative | eighteenth pass routed, flat at SS: +225.1 ps. Bank read registers at the centre: flat at SS first pass -419.7 ps, second pass -199.3 ps; fourth pass -161.6 ps at global route. Group row registers (eighth pass): +43.1 ps at placement, SRAM to row register +117.6 ps; after the tree no longer among the worst paths (row register into tile 0 -5.3 ps); at global route tenth pass -144.6 ps, fifteenth pass (straight bus chains) +246.2 ps with SRAM to row register -131.6 ps; sixteenth (registers 150 um nearer the banks) +140.3 ps, SRAM to row register +40.6 ps; eighteenth +121.1 ps and +2.5 ps | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
+| tile request to queue register (DR-15) | slack not negative | flat at SS: eighteenth pass +138.4 ps; first pass -113.5 ps, second pass +68.2 ps; at global route third pass -51.5 ps, fourth pass -31.6 ps; sixteenth pass +1.7 ps; eighteenth +8.1 ps | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
+| clk_core skew over both levels | 100 ps | flat timing, eighteenth pass 180.2 ps at SS (FF not measured, the session ran out of memory); second pass 179.1 ps at SS, 160.0 ps at FF (first pass 520.5 and 352.7 ps); after the designed tree, placement estimate, every top leaf and tile flop within 41 ps at SS on the fifth pass and 57 ps on the ninth (subtrees split for slew), not yet flat-timed | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
 | top global route overflow | 0 | first pass 829; second pass 570 beside tile 2; third pass 39; fourth pass 190, 175 of it one net over tile 2; fifth pass 19; eighth pass 353 before repair, around the SRAM pin edges and group 1's row registers; fifteenth pass 469 and sixteenth 493 before repair on the second route, 9 congestion markers after repair on the sixteenth; 0 on both routes of the eighteenth and nineteenth (20 congestion rounds) | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
 | top timing at global route | slack not negative | second pass -376.1 ps, third pass -210.3 ps, fourth pass -178.9 ps (TNS -139.7 ns against -244.2) after repair; ninth pass's tree with the slew repair before the route -188.2 ps, TNS -70.8 ns, and with clock nets on M5 to M7 (tenth) -174.2 ps, TNS -61.5 ns, DR-14 -144.6 ps; twelfth (balance on the route) -196.1 ps, TNS -24.1 ns; fifteenth (bus chains) -207.0 ps, TNS -35.4 ns, hold -120.0 ps; sixteenth -189.3 ps, TNS -14.2 ns, hold -141.0 ps; nineteenth -62.3 ps, TNS -0.28 ns, hold -53.8 ps; eighteenth -55.4 ps, TNS -0.11 ns, hold -36.0 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
-| top routed | no router violation | second pass 263 markers after five router iterations (first pass 10,864 after one) | `runs/xattn_top_pass2.rst` |
-| top whole sign-off | SIGNOFF PASS | second pass: 21 checks pass; `routing`, `ir`, `drc`, `clocks` and `record` fail, `lvs`, `slack` and `electrical` are open (`gatesim` failed on a stale pending row and passes alone) | `runs/xattn_top_pass2_signoff.rst` |
+| top routed | no router violation | eighteenth pass 104 markers (17 shorts) after five router iterations; second pass 263 markers after five router iterations (first pass 10,864 after one) | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2.rst` |
+| top whole sign-off | SIGNOFF PASS | eighteenth pass: 20 checks pass; `slack`, `clocks`, `electrical`, `lvs`, `ir` and `drc` are open, and `routing` and `record` had not reported when this was written; second pass: 21 checks pass; `routing`, `ir`, `drc`, `clocks` and `record` fail, `lvs`, `slack` and `electrical` are open (`gatesim` failed on a stale pending row and passes alone) | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst` |
 | top cells | sign-off size limit 54,000 (36,000 planned) | second pass 58,007 synthesized cells, 53,509 buffers and ties aside; eighth pass 53,415 and 49,223 (Specification, Planned sizes) | synthesis statistics; sign-off `size` on the second pass |
-| top utilization | 52% | second pass 51.2% routed (first pass 58.2%) | `check-targets`, `runs/xattn_top_pass2_signoff.rst` |
+| top utilization | 52% | eighteenth pass 51.5% routed; second pass 51.2% routed (first pass 58.2%) | `runs/xattn_top_pass18_signoff.rst`, `check-targets`, `runs/xattn_top_pass2_signoff.rst` |
 | top aspect ratio | about 3.5:1 | first pass 3.42:1; second pass 3.0:1, a miss that the taller spine causes | Specification, Top outline; `doc/top_floorplan.rst` |
 | channels between tiles | at most 12 um | 11.88 um | `check-targets` |
-| SLVT share | at most 32% per level | tile 15.8%; top 13.4% (second pass, routed) | `check-targets` |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.18% at its own workload, 0.33% at the bench's `random` run (25.7 mW), about 0.85% scaled to 66 mW; top on the second pass's grid 3.29% at its own load, 5.83% at the workload's; present grid 1.56% VDD and 1.88% VSS on a scratch copy, not yet on a routed pass | sign-off `ir`, `runs/top_ir_mesh.rst`, `doc/integration.rst` |
+| SLVT share | at most 32% per level | tile 15.8%; top 10.0% (eighteenth pass, routed), 13.4% (second pass) | `runs/xattn_top_pass18_signoff.rst`, `check-targets` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.18% at its own workload, 0.33% at the bench's `random` run (25.7 mW), about 0.85% scaled to 66 mW; top at the workload's load, eighteenth pass (present grid, routed) 5.74% VDD and 3.00% VSS, worst between the SRAMs at the spine's centre; second pass's grid 3.29% at its own load, 5.83% at the workload's; present grid 1.56% VDD and 1.88% VSS on a scratch copy of the second pass | sign-off `ir`, `runs/xattn_top_pass18_signoff.rst`, `runs/top_ir_mesh.rst`, `doc/integration.rst` |
 | power in the sustained workload | (recorded) | top 1,185.6 mW at TT, 1,694 mA per rail, of which 16 tiles 1,056.8 mW and SRAMs 54 mW; one tile 64.2 mW; slow and fast in the record | `make power`, `runs/workload_power.rst` |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile M1-M6, pins on M6; top routed on M2-M7 with an M7-M9 grid | sign-off `routing` |
 | bench coverage | 90% lines and branches | tile passes; top 99.3% lines, 98.7% branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | tile passes; top 26 of 30 and 17 of 20 (100 and 109 caught by the bench's `arbitration` run) | sign-off `mutants`, `runs/top_mutants.rst` |
-| top scan shift | every chain shifts | second pass PASS, 17 chains, 6,340 cycles | `make top-scan-shift` |
+| top scan shift | every chain shifts | eighteenth pass PASS, 17 chains, 6,338 cycles; second pass PASS, 6,340 cycles | `runs/xattn_top_pass18_signoff.rst`, `make top-scan-shift` |
 
 ## What is closed and what is open
 
@@ -140,6 +131,12 @@ Closed at this commit:
   and the target checks pass, flat timing fails
   (`runs/xattn_top_pass2_signoff.rst`). Every failure stands in
   `signoff/pending`.
+* The eighteenth pass routed to GDS and its whole sign-off run, made with
+  `--record` (`runs/xattn_top_pass18_signoff.rst`): `structure`,
+  `gatesim`, `grid`, `power`, `macros` and the port skew pass where the
+  second pass failed, shift setup is met (the SDC holds both resets
+  inactive in shift), every port has a buffer, and the netlist joins every
+  input port to its buffer.
 * Own checks, each seen to fail on a bad input: scan shift at both levels
   (`make tile-scan-shift`, `make top-scan-shift`), four-state reset
   (`make x-check`), flat timing of both levels (`make flat-timing`), and
@@ -169,8 +166,9 @@ Closed at this commit:
 * Integration notes for the chip team (`doc/integration.rst`), the planned
   sizes by unit and the aspect ratio's derivation in the specification.
 * The routed ECO stage (`make top-eco`, `runs/eco_route.rst`), part of
-  `make signoff`: hold, slew and load repair on the routed database, then
-  only the touched nets are routed again.
+  `make signoff`: clock balance on the extraction at the top, slew, load,
+  setup and hold repair on the routed database, then only the touched nets
+  are routed again (at the top not yet with a clean route, see Open).
 * The shift procedure holds both resets inactive, which the SDC states by
   case analysis; sign-off's `crossings` passes with it.
 * The top's Liberty views leave the clock ports' driving cell out
@@ -194,50 +192,45 @@ Closed at this commit:
 
 Open:
 
-* The top is not signed off. On the second pass it misses setup by
-  259.5 ps at SS, on the group bus into the far tiles (DR-14), and hold by
-  73.9 ps at FF, mostly scan inputs between flops of different gated
-  branches. Its `clocks` check fails on port skew (81.7 ps against 55.6 ps)
-  and clock slew at TT, `drc` on V6 spacing in the SRAM grids' stacked vias
-  and on 39 markers where the router left its own, `ir` at 3.29% against
-  2.5%, `routing` on 255 markers (55 shorts) and `lvs` on 35 shorts in the
-  south strip. `electrical` finds 71 pins over the slew limit. `record` has
-  no baseline row for the top yet.
-* The passes after the second carry the fixes for these causes. None met
-  the criteria for detailed routing (no overflow, setup within about
-  30 ps) at global route. On the eighteenth pass, the flow's present state
-  (`runs/xattn_top_pass17.rst`):
-  * `out_ready` into `u_heads.scanning_any` (-55.4 ps) and `u_heads.irq`
-    (-53.4 ps) miss setup: about 150 um from the result stream's pins and
-    twelve levels of logic, against a budget that counts from the mean
-    arrival while the registers are clocked with the early derate. Every
-    register endpoint meets setup. Clocking the port capture registers
-    30 ps late (twentieth pass) drew a hold buffer onto `kv_last` at its
-    pin and was not kept.
-  * Hold at FF misses by up to 36.0 ps, from `qry_data` into the query
-    registers. The routed ECO is meant for it.
-  * Holding the tree's roots through the tree builder raised the branch
-    arrivals to about 900 ps (about 780 ps on the nineteenth pass) and left
-    81 clock pins over 60 ps at SS after the tree.
-  * The router lays long nets on M2 and M3, and marking them for the upper
-    layers overflowed the bands (`runs/xattn_top_pass12.rst`). A fresh
-    route of one netlist moved the worst slack by up to 123 ps.
-* The eighteenth pass's detailed route ends with 104 router markers, 17 of
-  them shorts (41,344 after its first pass). Its final report reads
-  -156.5 ps and -4.2 ns setup and -32.1 ps hold, worst on `kv_data` into
-  the write data register at channel 1's mouth, where the route lengthened
-  the port nets; the cause is not read yet, and pins over the slew limit
-  remain. The nineteenth pass's route was killed for lack of memory in its
-  third pass, with a CI run and two other stages beside it
-  (`runs/xattn_top_pass17.rst`). No pass after the second has a routed ECO,
-  a sign-off run, flat timing or IR drop.
-* The routed ECO has not run through detailed routing at the top. The
-  top's hand-off views exist only from the second pass's database.
+* The top is not signed off. Its latest whole sign-off run, on the
+  eighteenth pass's routed database without the ECO
+  (`runs/xattn_top_pass18_signoff.rst`), leaves open:
+  * `slack`: setup -166.6 ps at SS on 114 endpoints (a scan hop from tile
+    15 into collector lane 3, the `kv_data` bits, the request queues'
+    popped flags, the arbiter's tile valid registers), output setup
+    -10.8 ps into `out_valid`, hold -31.9 ps at FF on 457 endpoints.
+    The `kv_data` misses come from the extracted route making the K/V
+    data gate's branch the earliest and from six hold buffers around each
+    bit's port buffer.
+  * `clocks`: 33 clock pins over 60 ps at TT (worst 152.1 ps).
+  * `electrical`: 905 pins over the slew limit at SS on the routed
+    extraction.
+  * `lvs`: 13 shorts where the router left its 17.
+  * `ir`: 5.74% on VDD and 3.00% on VSS against 2.5%, among the cells in
+    the channels between the SRAMs.
+  * `drc`: 160 M5.W.3 markers near the spine's centre line (the clock
+    distribution's double-width rule on M5 is the first suspect, not yet
+    read), 2 M4.S.2 and 1 V5.S.1-2-3.
+  * `routing`: the router's 104 markers; the check had not reported when
+    this was written.
+* The routed ECO's repair closes setup and hold on its own estimate
+  (-3.7 ps, +10.0 ps), but its detailed route failed on the top (14,747
+  markers) because its incremental global route saw none of the other
+  nets' demand. It now runs a full global route first, which has not run
+  at the top.
+* Flat timing at SS: -145.4 ps setup, -48.9 ps hold, clock skew over both
+  levels 180.2 ps against 100 ps; the FF skew was not measured.
+* `out_ready` into the head states missed by 55 ps at global route and
+  -3.7 ps after the ECO's repair: about 150 um plus twelve logic levels,
+  against a budget that counts from the mean arrival while the registers
+  capture on the early derate.
+* The tree's insertion is about 850 to 900 ps at SS, so the 5% derates
+  take about 85 ps from every port path, and holding the roots through the
+  tree builder raised it from about 780 ps.
 * IR at the sustained workload (tiles at 66.1 mW, 1,694 mA per rail): the
-  second pass's grid reads 5.83% on VDD and 4.85% on VSS against 2.5%. The
-  grid of `8a7bce4` reads 1.56% and 1.88% on a scratch copy of that
-  database with its supply shapes, and is on the ninth pass, which is not
-  routed. The tile's own drop at that load is not measured: 0.33% at the
+  grid of `8a7bce4`, which read 1.56% and 1.88% on a scratch copy of the
+  second pass, reads 5.74% and 3.00% on the routed eighteenth pass, worst
+  in the SRAM channels rather than the tiles. The tile's own drop at that load is not measured: 0.33% at the
   bench's `random` run (25.7 mW), about 0.85% scaled, over its 0.5% share,
   with the two levels together under the specification's 3%.
 * The top's aspect ratio is 3.0:1 against about 3.5:1, a listed miss
