@@ -12,3 +12,26 @@ xattn_tile,setup_slack_ns,0.013739
 xattn_tile,synth_cells,60192
 xattn_tile,timed_endpoints,22766
 xattn_tile,wire_length_um,284457
+xattn_top,bench_interleaved_cycles,4392
+xattn_top,bench_late_head_cycles,1049
+xattn_top,bench_late_head_lag_cycles,45
+xattn_top,bench_late_others_cycles,1102
+xattn_top,bench_midscan_cycles,1202
+xattn_top,bench_out_of_phase_cycles,2241
+xattn_top,bench_out_of_phase_total_cycles,3015
+xattn_top,bench_reset_points,115
+xattn_top,bench_scan_cycles,1040
+xattn_top,bench_step_period_cycles,1216
+xattn_top,cell_area_um2,14874.9
+xattn_top,core_area_um2,543133
+xattn_top,die_area_um2,543822
+xattn_top,excepted_endpoints,320
+xattn_top,exceptions,13
+xattn_top,hold_slack_ns,-0.031895
+xattn_top,max_delays_ns,11.111
+xattn_top,period_ns,1.111
+xattn_top,power_mw,1213.31
+xattn_top,setup_slack_ns,-0.166637
+xattn_top,synth_cells,53908
+xattn_top,timed_endpoints,63797
+xattn_top,wire_length_um,3.68019e+06

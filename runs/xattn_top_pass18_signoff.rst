@@ -144,9 +144,8 @@ slack          setup -259.5 ps at SS on       setup -166.6 ps at SS on 114
                -73.9 ps at FF on 3,172,       -10.8 ps (``out_valid``), hold
                shift setup -622 ps            -31.9 ps at FF on 457, shift
                                               setup met
-clocks         port skew 81.7 ps, 124 clock   port skew inside 55.6 ps at
-               pins over 60 ps at TT          every corner, 33 clock pins
-                                              over 60 ps at TT (worst
+clocks         port skew 81.7 ps, 124 clock   port skew 48.6 ps, 33 clock
+               pins over 60 ps at TT          pins over 60 ps at TT (worst
                                               152.1 ps)
 electrical     71 pins over 0.32 ns at SS,    905 pins over 0.32 ns at SS
                three unbuffered scan ports    (worst 0.506 ns), every port
@@ -157,9 +156,24 @@ ir             3.29% (tiles idle), 5.83%      VDD 5.74%, VSS 3.00% at the
 drc            14,381 V6 spacing markers in the   160 M5.W.3, 2 M4.S.2 and 1
                SRAM grids, 39 near router     V5.S.1-2-3 markers, no V6
                markers                        marker (1,101 windows)
-routing        255 markers, 55 shorts         not reported when this was
-                                              written
+routing        255 markers, 55 shorts         104 markers (the router's),
+                                              in the spine's centre
 =============  =============================  ==============================
+
+The run took 2 h 51 min and ended:
+
+::
+
+  SIGNOFF FAIL xattn_top (not signed off): 22 passed; failed: record; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` failed only because its pending row, which stood for the missing
+baseline, had nothing left under it once the run wrote the top's first 23
+figures to ``runs/signoff.csv``; the row is removed, so the same results
+now read OPEN. The mean ``clk_core`` arrival is 823.8 ps at SS, 667.6 ps at
+TT and 587.5 ps at FF, the skew at the top's registers 128.5 ps, and the
+workload power 1,213.3 mW at TT. The router's 104 markers that the run
+names lie in the spine's centre among the SRAMs (x = 558 to 635 um,
+y = 179 to 227 um).
 
 The worst setup path in func at SS is the scan hop from tile 15's
 ``scan_out[3]`` into a select copy of collector lane 3 (-166.6 ps), which

@@ -33,16 +33,20 @@ and the port skew of `clocks`, and it reads:
   hold -31.9 ps at FF on 457 (-73.9 ps on 3,172). Shift setup is met, and
   in flat timing the group buses and the tile requests meet setup (DR-14
   +225.1 ps, DR-15 +138.4 ps).
-* `clocks`: port registers within the 55.6 ps window at every corner
-  (81.7 ps before), 33 clock pins over 60 ps at TT (124 before).
+* `clocks`: port skew 48.6 ps against the 55.6 ps window (81.7 ps
+  before), 33 clock pins over 60 ps at TT (124 before).
 * `electrical`: 905 pins over the slew limit at SS (71 before).
 * `lvs`: 13 shorts (35 before), where the router left its 17.
 * `ir`: 5.74% on VDD and 3.00% on VSS against 2.5%, worst among the clock
   pads between the SRAMs in the spine's centre.
 * `drc`: 160 M5.W.3 markers (an M5 width that is an even multiple of the
   minimum) near the spine's centre line, and three others, on the deck's
-  1,101 windows; no V6 spacing marker (14,381 before). The `routing` check
-  had not reported when this was written.
+  1,101 windows; no V6 spacing marker (14,381 before).
+* `routing`: the router's 104 markers (255 before), in the spine's centre.
+
+The run ends SIGNOFF FAIL on `record` alone, whose pending row had nothing
+left under it once the run wrote the top's first 23 figures to
+`runs/signoff.csv`; the row is removed, which leaves the run OPEN.
 
 Flat timing of both levels at SS reads -145.4 ps setup and -48.9 ps hold,
 and the clock skew over both levels is 180.2 ps against 100 ps. Scan shift
@@ -94,8 +98,8 @@ checks and flat timing ran at `67e9759`. The power figures come from
 | clk_core skew over both levels | 100 ps | flat timing, eighteenth pass 180.2 ps at SS (FF not measured, the session ran out of memory); second pass 179.1 ps at SS, 160.0 ps at FF (first pass 520.5 and 352.7 ps); after the designed tree, placement estimate, every top leaf and tile flop within 41 ps at SS on the fifth pass and 57 ps on the ninth (subtrees split for slew), not yet flat-timed | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
 | top global route overflow | 0 | first pass 829; second pass 570 beside tile 2; third pass 39; fourth pass 190, 175 of it one net over tile 2; fifth pass 19; eighth pass 353 before repair, around the SRAM pin edges and group 1's row registers; fifteenth pass 469 and sixteenth 493 before repair on the second route, 9 congestion markers after repair on the sixteenth; 0 on both routes of the eighteenth and nineteenth (20 congestion rounds) | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
 | top timing at global route | slack not negative | second pass -376.1 ps, third pass -210.3 ps, fourth pass -178.9 ps (TNS -139.7 ns against -244.2) after repair; ninth pass's tree with the slew repair before the route -188.2 ps, TNS -70.8 ns, and with clock nets on M5 to M7 (tenth) -174.2 ps, TNS -61.5 ns, DR-14 -144.6 ps; twelfth (balance on the route) -196.1 ps, TNS -24.1 ns; fifteenth (bus chains) -207.0 ps, TNS -35.4 ns, hold -120.0 ps; sixteenth -189.3 ps, TNS -14.2 ns, hold -141.0 ps; nineteenth -62.3 ps, TNS -0.28 ns, hold -53.8 ps; eighteenth -55.4 ps, TNS -0.11 ns, hold -36.0 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
-| top routed | no router violation | eighteenth pass 104 markers (17 shorts) after five router iterations; second pass 263 markers after five router iterations (first pass 10,864 after one) | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2.rst` |
-| top whole sign-off | SIGNOFF PASS | eighteenth pass: 20 checks pass; `slack`, `clocks`, `electrical`, `lvs`, `ir` and `drc` are open, and `routing` and `record` had not reported when this was written; second pass: 21 checks pass; `routing`, `ir`, `drc`, `clocks` and `record` fail, `lvs`, `slack` and `electrical` are open (`gatesim` failed on a stale pending row and passes alone) | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst` |
+| top routed | no router violation | eighteenth pass 104 markers (17 shorts) after five router iterations, in the spine's centre; second pass 263 markers after five router iterations (first pass 10,864 after one) | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2.rst` |
+| top whole sign-off | SIGNOFF PASS | eighteenth pass: 22 checks pass; `routing`, `slack`, `clocks`, `electrical`, `lvs`, `ir` and `drc` are open; `record` failed only on its stale pending row, now removed; second pass: 21 checks pass; `routing`, `ir`, `drc`, `clocks` and `record` fail, `lvs`, `slack` and `electrical` are open (`gatesim` failed on a stale pending row and passes alone) | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst` |
 | top cells | sign-off size limit 54,000 (36,000 planned) | second pass 58,007 synthesized cells, 53,509 buffers and ties aside; eighth pass 53,415 and 49,223 (Specification, Planned sizes) | synthesis statistics; sign-off `size` on the second pass |
 | top utilization | 52% | eighteenth pass 51.5% routed; second pass 51.2% routed (first pass 58.2%) | `runs/xattn_top_pass18_signoff.rst`, `check-targets`, `runs/xattn_top_pass2_signoff.rst` |
 | top aspect ratio | about 3.5:1 | first pass 3.42:1; second pass 3.0:1, a miss that the taller spine causes | Specification, Top outline; `doc/top_floorplan.rst` |
@@ -211,8 +215,8 @@ Open:
   * `drc`: 160 M5.W.3 markers near the spine's centre line (the clock
     distribution's double-width rule on M5 is the first suspect, not yet
     read), 2 M4.S.2 and 1 V5.S.1-2-3.
-  * `routing`: the router's 104 markers; the check had not reported when
-    this was written.
+  * `routing`: the router's 104 markers (17 shorts), in the spine's
+    centre among the SRAMs.
 * The routed ECO's repair closes setup and hold on its own estimate
   (-3.7 ps, +10.0 ps), but its detailed route failed on the top (14,747
   markers) because its incremental global route saw none of the other
