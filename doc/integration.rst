@@ -5,7 +5,8 @@ Marengo-XATTN integration notes
 engine. It holds its 16 ``xattn_tile`` instances and 12 SRAM macros, so the
 chip sees only the top's ports, its two supply nets and its outline.
 
-The top is not signed off. Every top figure below comes from the second pass
+The top is not signed off. Unless it names the eighteenth pass, every top
+figure below comes from the second pass
 (the flow of ``48a5f01`` on the frozen RTL of ``2733857``): its routed
 database, the run record "Top, second pass" and its whole sign-off run,
 recorded in "Top sign-off on the second pass". The tile figures come from the
@@ -75,18 +76,25 @@ top ``clk_core``    1.111 / 10 ns 813.4 ps 645.4 ps 560.0 ps second pass, sign-o
                                                              ``clocks``
 top ``pclk``        10 / 10 ns    70.7 ps  56.5 ps  49.9 ps  second pass, sign-off
                                                              ``clocks``
+top ``clk_core``    1.111 / 10 ns 823.8 ps 667.6 ps 587.5 ps eighteenth pass, sign-off
+                                                             ``clocks``
+top ``pclk``        10 / 10 ns    188.7 ps 148.9 ps 129.4 ps eighteenth pass, sign-off
+                                                             ``clocks``
 tile ``clk_core``   1.111 / 10 ns 222.1 ps 167.0 ps 138.3 ps tile sign-off ``clocks``
 =================== ============= ======== ======== ======== ==============================
 
 The figures are the mean insertion from the clock pin to the registers.
-The ``clk_core`` figures are the second pass's and are not signed off. Over
-all top registers the latency spreads from 775.9 to 953.5 ps at SS and from
-536.8 to 670.5 ps at FF, and over the tiles' registers from 811.1 to
-927.5 ps at SS (``make flat-timing``, "Top sign-off on the second pass").
-Each tile clock pin is delayed so that the pin arrival plus the tile's own
-insertion meets the median of the top's registers ("Top, second pass", Clock
-tree). The port registers miss the port skew limit (81.7 ps at SS against
-55.6 ps). ``clk_core`` and ``pclk`` are asynchronous to each other.
+Neither pass is signed off. The eighteenth pass (run record "Top, eighteenth
+pass: routed ECO and sign-off") is the latest with a sign-off run. Over all
+its top registers the latency spreads from 831.9 to 967.2 ps at SS, and
+over the tiles' registers from 821.1 to 898.3 ps (``make flat-timing``),
+while the second pass spread from 775.9 to 953.5 ps and from 811.1 to
+927.5 ps at SS ("Top sign-off on the second pass"). Each tile clock pin is
+delayed so that the pin arrival plus the tile's own insertion meets the
+median of the top's registers ("Top, second pass", Clock tree). The
+eighteenth pass's port registers meet the port skew limit (48.6 ps at SS
+against 55.6 ps), where the second pass's missed it (81.7 ps). ``clk_core``
+and ``pclk`` are asynchronous to each other.
 
 Resets
 ------
