@@ -1126,6 +1126,17 @@ balanced again at global route, to about 770 to 800 ps on the nineteenth
 pass and about 900 ps on the eighteenth (run record "Top, seventeenth to
 nineteenth passes").
 
+A clock gate is clocked ahead of its registers by the insertion of its own
+subtree, about 250 ps at SS for the 256-bit query and output registers. No
+port input may reach a gate's enable, since the 500 ps port budget leaves
+no room for that. On the twenty-first pass at global route ``qry_valid``
+into the query buffer's gates missed by 23.0 ps, and ``out_ready`` into the
+output register's gate had 26.8 ps on the tree's estimate (run record "Top,
+twenty-second pass"). So each half of the query buffer loads on every edge
+at which its beat could arrive and holds from its beat until the query is
+taken, and the output register's gate opens while any beat is held, with
+``out_ready`` selecting the new beat at the register.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 

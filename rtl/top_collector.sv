@@ -250,15 +250,20 @@ module top_collector
   end
 
   // OUTPUT DATA
+  // The gate opens while any beat is held, and load only selects the new beat
+  // at the register. out_ready in the gate enable missed setup, because the
+  // gate is clocked well ahead of the register.
   clock_gate u_output_gate (
     .clk         (clk_core),
-    .enable      (load),
+    .enable      (|hold_valid),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    out_data_q <= hold_data[grant_index];
+    if (load) begin
+      out_data_q <= hold_data[grant_index];
+    end
   end
 
   assign out_valid  = out_valid_q;

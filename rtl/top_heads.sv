@@ -96,7 +96,19 @@ module top_heads
       end else if (state_q[h] == HEAD_PENDING && done_valid && done_head == 4'(h)) begin
         state_next[h] = HEAD_IDLE;
       end
-      scanning_next[h] = (state_next[h] == HEAD_SCANNING);
+    end
+  end
+
+  // The same as state_next == HEAD_SCANNING, written apart from the state
+  // decode so that out_ready, through done_valid, has no path into the scan
+  // done flag. A query is never sent to a scanning head.
+  for (genvar h = 0; h < HEADS; h++) begin : g_scanning
+    assign scanning_next[h] = (start_accept & start_mask[h]) | ((state_q[h] == HEAD_SCANNING) & ~result_q[h]);
+
+    always_ff @(posedge clk_core) begin
+      if (rst_n) begin
+        assert (scanning_next[h] == (state_next[h] == HEAD_SCANNING));
+      end
     end
   end
 

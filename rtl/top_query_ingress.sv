@@ -37,6 +37,7 @@ module top_query_ingress
   logic                    short_query;
   logic                    missing_last;
   logic                    full_next;
+  logic                    low_open;
   logic                    low_clock;
   logic                    high_clock;
 
@@ -93,16 +94,22 @@ module top_query_ingress
     end
   end
 
+  // Each half loads on every edge at which its beat could arrive, not only
+  // on an accepted beat, so that qry_valid never reaches a gate enable. The
+  // gates are clocked well ahead of the registers, and a port path into them
+  // missed setup. A half is held from its beat until the query is taken.
+  assign low_open = ready_q & ~second_q;
+
   clock_gate u_low_gate (
     .clk         (clk_core),
-    .enable      (store_first),
+    .enable      (low_open),
     .test_enable (scan_en),
     .gated_clk   (low_clock)
   );
 
   clock_gate u_high_gate (
     .clk         (clk_core),
-    .enable      (store_second),
+    .enable      (second_q),
     .test_enable (scan_en),
     .gated_clk   (high_clock)
   );
