@@ -11,7 +11,11 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_net [$block findNet clk_core]
 set die [$block getDieArea]
 set ::clock_repeater [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-set pad_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+# A pad drives only the next pad or its root, so the smallest buffer will
+# do. In a chain at SS, BUFx2 gives 16.3 ps a stage against 14.5 ps for
+# BUFx12f at a fifth of its power, and the eighteenth pass had 246 BUFx12f
+# pads within 20 um among the central clock gates, an IR drop hot spot.
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 # At 120 um the distribution's worst input slew read 55 ps at SS on the
 # p3t trial and its insertion 53 ps less than at 80 um.
 set ::clock_segment [expr {120 * $dbu}]
@@ -484,7 +488,7 @@ foreach chain $chains {
   lappend leaf_lists $leaves
 }
 
-set pad_delay 15.0
+set pad_delay 16.0
 set pad_index 0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement

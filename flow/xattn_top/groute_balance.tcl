@@ -10,7 +10,7 @@
 # report alone. The routed ECO sources it with its own pad names and leaves
 # the legalization to its own placement step.
 set block [ord::get_db_block]
-set balance_pad [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set balance_pad [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 
 set channel [open $::env(TILE_LIB_SLOW)]
 set text [read $channel]
