@@ -1150,8 +1150,9 @@ spine. Both drop figures are estimates. The tile carries M1-M2 rails and M5-M6
 straps with power pins on M6. The top adds M7 straps onto the tile and SRAM
 grids and an M8-M9 mesh. The measured drops are in the run records "Tile
 sign-off, first full run", "Top sign-off on the second pass" and "Top IR
-drop at the sustained workload". No pass of the top after the second has
-been measured on a routed database.
+drop at the sustained workload", and for the eighteenth pass, the first
+routed pass measured after the second, in "Top, eighteenth pass: routed ECO
+and sign-off".
 
 Modes
 -----

@@ -70,3 +70,5 @@ xattn_top_pass18_signoff,sign-off,-166.6,-4554,-31.9,,163,,"whole signoff run at
 xattn_top_pass18_eco2,routed ECO and partial sign-off,-320.9,-23810,-50.7,0,13,,"make top-eco on the eighteenth pass's routed database with every net routed again (ECO script of b7dc8fe before its port net step), 12 threads, alone: same repair as the first run (-3.7 ps, +10.0 ps on its own estimate), global route 14.72% of tracks and 0 overflow, eleven router passes to 13 markers (M6 shorts over the SRAMs) in 1 h 34 min, 44.2 GB peak; signoff --only slack,clocks,electrical and --only lvs: setup -320.9 ps at SS on 271 endpoints (qry_data behind hold BUFx2 cells at the port buffers), hold -50.7 ps at FF on 453, 416 slew pins at SS, port skew 61.7 ps, 59 clock pins over 60 ps at TT, lvs 13 shorts; flat timing SS -315.7 ps, FF hold -50.7 ps, skew 196.1 ps at SS and 152.7 ps at FF; scan shift and target checks pass"
 xattn_top_pass21_cts,clock tree,-48.7,-232.2,9.5,,,,"flow of b7dc8fe from synthesis (SRAM grid without north and south halo, 0.080 um cut pitch; port nets kept out of the tree's repair), 12 threads: placement the same as the eighteenth pass's; 3,318 hold buffers, none on a port net (46 input ports had a hold BUFx2 at the pin on the eighteenth pass)"
 xattn_top_pass21_groute,global route,-33.6,-97.9,-31.9,0,,,"out_ready into u_heads.scanning_any and irq, qry_valid into the query clock gates; 14.64% of tracks; branches 870-928 ps on the route; detailed route not finished at this commit"
+xattn_top_pass21_route,final,-58.8,-893.9,-57.2,,90,,"detailed route of the twenty-first pass (make top-gds TOP_VARIANT=p21, 12 threads): five router passes to 90 markers in 1 h 14 min, 31.1 GB; final report on the flow's extraction: out_ready into scanning_any and irq, qry_data into the query buffer, the arbiter's configuration copy; hold at FF on the K/V write data into bank 0's SRAMs"
+xattn_top_pass22_groute,global route,2.9,0,-41.4,0,,,"flow of 3476acc from synthesis (port inputs off the clock gates and the scan done flag; BUFx2 clock pads), 12 threads: tree -17.4 ps, 3,677 hold buffers, 1,236 pads; no setup endpoint missed at global route; 14.68% of tracks; hold at FF between clock branches left to the routed ECO"

@@ -79,9 +79,46 @@ state and clock gate enables that the closure findings name. Hold at FF
 misses on the insert registers into the arbiter's plan candidates, and is
 left to the routed ECO.
 
-Not run at this commit
-----------------------
+Detailed route and final stage
+------------------------------
 
-* The detailed route (``make top-route``) was still running when this
-  record was written, and the final stage, GDS, routed ECO, sign-off and
-  own checks of this pass have not run.
+``make top-gds TOP_VARIANT=p21`` continued from the global route on 12
+threads. The router's five passes took 1 h 14 min at 31.1 GB peak:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 41310.
+   [INFO DRT-0199]   Number of violations = 9797.
+   [INFO DRT-0199]   Number of violations = 8261.
+   [INFO DRT-0199]   Number of violations = 618.
+   [INFO DRT-0199]   Number of violations = 90.
+
+The final stage's report, on the flow's own extraction:
+
+=========================  ==================  ==================
+figure                     eighteenth pass     twenty-first pass
+=========================  ==================  ==================
+router markers             104                 90
+setup at SS                -156.5 ps           -58.8 ps
+TNS                        -4,229.3 ps         -893.9 ps
+hold                       -32.1 ps            -57.2 ps
+flow's IR report, VDD      48.2 mV (7.65%)     40.1 mV (6.36%)
+flow's IR report, VSS      40.4 mV (6.42%)     40.6 mV (6.45%)
+=========================  ==================  ==================
+
+The IR figures are the flow's own report, with its own power and supply
+points, not sign-off's. The worst setup paths are ``out_ready`` into
+``u_heads.scanning_any`` and ``irq`` (-58.8 and -57.6 ps), which the
+twenty-second pass's RTL takes away, then ``qry_data[191]`` into the query
+buffer (-37.5 ps, a ``BUFx2`` from the placement repair driving 38.9 fF at
+258.7 ps of slew, into a register clocked 164 ps ahead of the port's launch)
+and the arbiter's configuration copy into its tile valid registers
+(-35.5 ps). The worst hold paths are the K/V write data registers into bank
+0's SRAMs at FF (-57.2 ps), whose gated branch is the earliest at FF while
+the SRAM clock pins are among the latest.
+
+Not run
+-------
+
+* The routed ECO has not run on this pass. The top's sign-off ran only
+  ``drc``, ``ir`` and ``lvs`` on it (see below).

@@ -81,3 +81,38 @@ Checks on the changed RTL
 The bench figures are unchanged (scan 1,040 cycles, step period 1,216, out
 of phase 2,241), and so are the surviving mutants (10, 11, 25 and 26 of 30,
 control 92, 94 and 105 of 20). ``make x-check`` passes at both levels.
+
+Placement, tree and global route
+--------------------------------
+
+``make top-groute TOP_VARIANT=p22`` ran the flow of ``3476acc`` from
+synthesis, the placement beside the twenty-first pass's detailed route and
+the tree and global route beside its final stage, on 12 threads.
+
+=============================  ==================  ==================
+figure                         twenty-first pass   twenty-second pass
+=============================  ==================  ==================
+placement, setup at SS         -1.6 ps             +6.4 ps
+tree, setup at SS              -48.7 ps            -17.4 ps
+tree, TNS                      -232.2 ps           -17.4 ps
+tree, hold                     +9.5 ps             +9.1 ps
+hold buffers at the tree       3,318               3,677
+clock pads at the tree         1,448               1,236
+clock pins over 60 ps at SS    81                  100
+global route, setup at SS      -33.6 ps            +2.9 ps
+global route, TNS              -97.9 ps            0
+global route, hold at FF       -31.9 ps            -41.4 ps
+overflow                       0                   0
+track use                      14.64%              14.68%
+pad delay on the route         14.1 ps             16.5 ps
+branches on the route          870 to 928 ps       878 to 949 ps
+=============================  ==================  ==================
+
+No endpoint misses setup at global route, the first pass of the top to get
+there, and no port path is among the ten worst (the worst is a K/V write
+data register, +2.9 ps). The clock pins over 60 ps are, as before, the
+leaves of the gated subtrees (collector lane 3's hold register at 181 ps,
+the first buffers after the K/V data and write gates at 213 ps). Hold
+misses at FF between clock branches (the query buffer's beat flag into its
+head register, -41.4 ps, a crossbar row register into an insert register's
+scan input, -30.0 ps) and is left to the routed ECO.
