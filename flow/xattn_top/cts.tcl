@@ -8,10 +8,10 @@ set_propagated_clock [all_clocks]
 # repair, so they are cut for the rest of the flow. Hold stays, for shift.
 set_false_path -setup -from [get_ports scan_en]
 
-# Scan inputs are timed for setup only in shift, at 10 ns, where sign-off
-# judges them. With the enable free here they would be held to 1.111 ns, and
-# chain links between distant flops stalled the repair on the p3t trial.
-set_false_path -setup -to [get_pins -hierarchical */SI]
+# Scan inputs keep their setup check. The scan flops' SI arc does not depend
+# on SE in the library, so sign-off times it at 1.111 ns in func mode too, and
+# on the twenty-second pass the tile scan outputs into the collector's scan
+# inputs missed by up to 200.8 ps there, after the flow had cut them.
 
 estimate_parasitics -placement
 source $::env(TOP_FLOW)/clock_tree.tcl

@@ -1,7 +1,6 @@
 # TIMING AT GLOBAL ROUTE
 # The stage's SDC is the flow mode's as written after the tree, with the
-# setup cuts from scan_en and into the scan inputs, which leave every func
-# path timed.
+# setup cut from scan_en, which leaves every func path timed.
 estimate_parasitics -global_routing
 
 set block [ord::get_db_block]

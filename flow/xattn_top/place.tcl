@@ -3,10 +3,6 @@
 # Iterations are capped, because with an earlier arbiter's 600 ps of logic
 # depth an uncapped repair was still at -400 ps on 2,700 endpoints after
 # 700 iterations.
-# Scan inputs are timed for setup only in shift, at 10 ns, where sign-off
-# judges them, so the repair here leaves them out.
-set_false_path -setup -to [get_pins -hierarchical */SI]
-
 # Every sign-off mode holds scan_en by case analysis, so its setup paths
 # exist only here. On the seventeenth pass the repair took a buffer out of
 # its tree to the collector's pack registers, which had moved 400 um, and
