@@ -116,3 +116,83 @@ the first buffers after the K/V data and write gates at 213 ps). Hold
 misses at FF between clock branches (the query buffer's beat flag into its
 head register, -41.4 ps, a crossbar row register into an insert register's
 scan input, -30.0 ps) and is left to the routed ECO.
+
+Detailed route and final stage
+------------------------------
+
+``make top-gds TOP_VARIANT=p22`` went on from the global route on 12
+threads. The router's five passes took 1 h 15 min at 32.2 GB peak
+(43,393, 10,738, 8,784, 745 and 72 markers). The final stage's report, on
+the flow's own extraction:
+
+=========================  ==================  ==================
+figure                     twenty-first pass   twenty-second pass
+=========================  ==================  ==================
+router markers             90                  72
+setup at SS                -58.8 ps            -28.5 ps
+TNS                        -893.9 ps           -420.7 ps
+hold                       -57.2 ps            -57.4 ps
+flow's IR report, VDD      40.1 mV (6.36%)     38.6 mV (6.13%)
+flow's IR report, VSS      40.6 mV (6.45%)     37.9 mV (6.02%)
+=========================  ==================  ==================
+
+No port path is among the worst. The setup misses start at the insert
+registers of ``u_heads`` (``ins_tiles``, ``ins_valid``) and end in the
+arbiter, and the clock causes them, not the logic: the launch register is
+clocked at 944.9 ps and the arbiter's ``group_address[14]`` at 786.9 ps.
+The clock leaves spread from 510.9 to 1,007.4 ps over both corners, where
+the global route's branches lay between 878 and 949 ps at SS. The worst
+hold paths are the query buffer's beat flag into its head register
+(-57.4 ps) and an insert register into a HEAD_CONFIG register's scan input
+(-44.5 ps). The flow's IR figures use its own power and supply points, not
+sign-off's.
+
+Sign-off without the ECO
+------------------------
+
+At ``666c7db``, on this pass's routed database (``-D top_run=p22 -D
+top_eco=p22``), with nothing else of size running beside it:
+``signoff run signoff/xattn_top.toml --only slack,clocks,electrical,ir -j 8``
+and ``--only lvs -j 2``.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1268 s
+     fail slew/func/SS: 881 pins over; worst place78408/A 0.5557 ns (at most 0.32)
+   OPEN  slack        32 of 39 items passed, 1268 s
+     fail setup/func/SS: -0.20084 ns (at least 0), g_tile[8].u_tile/scan_out[3] to
+       u_collector.g_lane[2].pack_q[167]$_DFFE_PP_/SI; 52 of 31575 endpoints miss, by 0.9005 ns in all
+     fail hold/func/FF: -0.057388 ns (at least 0), u_row_path.u_crossbar.g_group[0].row_register[511]$_DFF_P_/QN
+       to u_row_path.insert_second[285]$_DFF_P_/SI; 555 of 31589 endpoints miss, by 4.186 ns in all
+   OPEN  clocks       13 of 16 items passed, 3699 s
+     fail port_skew/func/SS/clk_core: 0.056799 ns (at most 0.05555), u_kv_ingress.kv_wdata[97]$_DFF_P_/CLK
+       at 0.7873, mean 0.8441; 18 of 1122 port registers over
+     fail slew/func/TT: 177.17 ps (at most 60), u_collector.g_lane[3].hold_data_q[152]$_SDFF_PP0_/CLK;
+       61 of 10210 pins over
+   OPEN  lvs          6 of 7 items passed, 889 s
+     fail shorts: 13 shorts: VDD to net78328, _24256_ to net80115, ...
+
+Every setup miss at SS is a tile's scan output into a scan input of the top
+(collector pack and hold registers, a crossbar row register), timed in func
+mode. The flow's placement and tree stages had cut setup into scan inputs,
+on the belief that sign-off times them in shift only, so no repair ever saw
+these paths. The flow of ``666c7db`` keeps them (twenty-third pass). The
+hold misses lie between clock branches and are left to the routed ECO, as
+are the slew pins. The port skew misses the 55.6 ps window by 1.2 ps on 18
+registers, the K/V write data registers' gated branch being the earliest,
+and the clock pins over 60 ps at TT are the gated subtrees' leaves, as at
+the tree stage.
+
+The own checks on this database:
+
+* ``make flat-timing-ss`` (top netlist and extraction of this pass): setup
+  -184.1 ps on 49 endpoints, hold -36.1 ps on 13, clock skew over both
+  levels 190.4 ps for setup and -288.2 ps for hold against 100 ps, tile
+  flops 818.5 to 958.0 ps, top flops 839.9 to 1,007.4 ps, DR-14 +191.1 ps,
+  DR-15 +129.6 ps, 649 s and 15.3 GB.
+* ``make flat-timing-ff``: setup +183.3 ps, hold -57.4 ps on 564
+  endpoints, clock skew 153.7 ps for setup and -202.5 ps for hold, tile
+  flops 566.6 to 682.6 ps, top flops 583.6 to 710.1 ps.
+* ``make top-scan-shift``: PASS, 17 chains, 6,338 cycles.
+* ``make check-targets``: PASS, utilization 51.5%, channels 11.88 um, SLVT
+  9.9%.

@@ -53,21 +53,43 @@ Flat timing of both levels at SS reads -145.4 ps setup and -48.9 ps hold,
 and the clock skew over both levels is 180.2 ps against 100 ps. Scan shift
 and the target checks pass on this database.
 
-The routed ECO now routes every net again from one global route, and on
-the eighteenth pass it left 13 router markers (M6 shorts over the SRAMs)
-where the pass's own route left 104. Its repair did not survive that new
-route, though: in part of a sign-off run (`slack`, `clocks`, `electrical`,
-`lvs`) it reads setup -320.9 ps at SS on 271 endpoints, because the hold
-repair put weak buffers between input pins and their port buffers, and
-hold -50.7 ps at FF on 453 endpoints, because the clock was routed again
-too. Port nets are now kept out of the repairs; in the ECO that and a
-second ECO round have not run. The causes of the `drc` markers and of the
-worst IR drop were found in the power grid script and are fixed in the
-twenty-first pass (`runs/xattn_top_pass21.rst`), whose tree stage put no
-repair buffer on a port net and whose global route reads -33.6 ps
-(eighteenth -55.4 ps) with no overflow; its detailed route had not
-finished at this commit. The passes before this one and their causes are
-in the run records `runs/xattn_top_pass*.rst`.
+The routed ECO routes every net again from one global route, and on the
+eighteenth pass it left 13 router markers (M6 shorts over the SRAMs) where
+the pass's own route left 104. Its repair did not survive that new route,
+though: in part of a sign-off run it read setup -320.9 ps at SS on 271
+endpoints, because the hold repair put weak buffers between input pins and
+their port buffers, and hold -50.7 ps at FF on 453 endpoints, because the
+clock was routed again too. Port nets are now kept out of the repairs; in
+the ECO that has not run.
+
+The twenty-first pass (`runs/xattn_top_pass21.rst`) carries the grid fixes
+for the `drc` markers and the worst IR drop, and kept every repair buffer
+off the port nets. Routed, it left 90 router markers, and the flow's own
+report reads -58.8 ps, the worst paths being `out_ready` into the scan done
+flag and `qry_valid` into the query buffer's clock gates. The RTL change of
+`569b064` keeps both port inputs away from clock gate enables and from the
+scan done flag, with nothing changed at the ports, and the twenty-second
+pass (`runs/xattn_top_pass22.rst`, flow of `3476acc`, with BUFx2 clock
+pads for the IR drop) is the first to meet setup at global route (+2.9 ps,
+TNS 0). Routed, it left 72 router markers. Part of a sign-off run on it,
+without the ECO (`slack`, `clocks`, `electrical`, `ir`, `lvs`), reads:
+
+* `slack`: setup -200.8 ps at SS on 52 endpoints, all of them tile scan
+  outputs into the top's scan inputs, which sign-off times in func mode
+  while the flow had cut them (it no longer does, at `666c7db`); hold
+  -57.4 ps at FF on 555 endpoints, between clock branches.
+* `clocks`: port skew 56.8 ps against the 55.6 ps window (18 K/V write
+  data registers early), 61 clock pins over 60 ps at TT.
+* `electrical`: 881 pins over the slew limit at SS.
+* `lvs`: 13 shorts.
+
+Flat timing at SS reads -184.1 ps setup and -36.1 ps hold, and the clock
+skew over both levels is 190.4 ps against 100 ps; the clock leaves spread
+much more on the detailed route than on the global route, which is the
+next cause to work on. Scan shift and the target checks pass on this
+database. `drc` has not run on the new grid: one run filled the disk and
+one was stopped for memory beside a route. The passes before these and
+their causes are in the run records `runs/xattn_top_pass*.rst`.
 
 Figures name their run. The first pass ran the flow and RTL of `8063837`.
 The second pass ran the flow of `48a5f01` on the frozen RTL of `2733857`.
@@ -88,7 +110,10 @@ checks and flat timing ran at `67e9759`. The ECO's second run on that
 pass ran the ECO script of `b7dc8fe` before its port net step, and its
 partial sign-off runs, scan shift, target checks and flat timing ran with
 the sign-off configuration and scripts of `b7dc8fe`. The twenty-first
-pass runs the flow of `b7dc8fe` from synthesis. The power figures come from
+pass ran the flow of `b7dc8fe` from synthesis to GDS. The twenty-second ran
+the flow of `3476acc` (RTL of `569b064`) from synthesis to GDS, and its
+partial sign-off runs, flat timing, scan shift and target checks ran at
+`666c7db`. The twenty-third runs the flow of `666c7db` from synthesis. The power figures come from
 `make power` as committed in `56684e6`, and the top's hand-off views from
 `2a833aa`.
 
@@ -107,26 +132,26 @@ pass runs the flow of `b7dc8fe` from synthesis. The power figures come from
 | tile utilization | 58% | 57.2% routed, die 149.3 x 100.7 um | sign-off, tile |
 | tile slew at FF | 0.32 ns | 0.295 ns worst | sign-off `electrical`, tile |
 | top placed timing at SS (ideal clocks, placed tile views) | WNS no worse than -55 ps | second pass -32.1 ps, TNS -157.5 ps; fourth pass -27.8 ps, fifth pass -44.0 ps; eighth pass -4.2 ps, TNS -24.7 ps | `runs/xattn_top_pass2.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
-| top timing, extracted (sign-off `slack`) | slack not negative | eighteenth pass (routed, no ECO): setup -166.6 ps at SS (114 endpoints), hold -31.9 ps at FF (457), shift setup met; its routed ECO (every net routed again): setup -320.9 ps at SS (271), hold -50.7 ps at FF (453); second pass: setup -259.5 ps at SS (2,814 endpoints), hold -73.9 ps at FF; first pass -492.6 ps | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst` |
-| top timing after the tree | slack not negative | second pass -163.3 ps, hold -151.5 ps; fourth pass (designed tree) -192.1 ps, hold +9.2 ps; fifth pass -198.2 ps; eighth pass (row pipeline change) -13.3 ps, TNS -139.0 ps, hold +9.8 ps; ninth pass -35.2 ps (port inputs), hold +9.8 ps; fifteenth pass (bus chains) -79.5 ps, TNS -11.1 ns, hold +9.8 ps; sixteenth -100.1 ps (K/V port inputs), TNS -9.7 ns, hold +9.7 ps; nineteenth -78.8 ps, TNS -1.3 ns; eighteenth -48.7 ps, TNS -0.27 ns, hold +9.5 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
+| top timing, extracted (sign-off `slack`) | slack not negative | twenty-second pass (routed, no ECO): setup -200.8 ps at SS (52 endpoints, tile scan outputs into top scan inputs), hold -57.4 ps at FF (555); eighteenth pass (routed, no ECO): setup -166.6 ps at SS (114 endpoints), hold -31.9 ps at FF (457), shift setup met; its routed ECO (every net routed again): setup -320.9 ps at SS (271), hold -50.7 ps at FF (453); second pass: setup -259.5 ps at SS (2,814 endpoints), hold -73.9 ps at FF; first pass -492.6 ps | `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst` |
+| top timing after the tree | slack not negative | second pass -163.3 ps, hold -151.5 ps; fourth pass (designed tree) -192.1 ps, hold +9.2 ps; fifth pass -198.2 ps; eighth pass (row pipeline change) -13.3 ps, TNS -139.0 ps, hold +9.8 ps; ninth pass -35.2 ps (port inputs), hold +9.8 ps; fifteenth pass (bus chains) -79.5 ps, TNS -11.1 ns, hold +9.8 ps; sixteenth -100.1 ps (K/V port inputs), TNS -9.7 ns, hold +9.7 ps; nineteenth -78.8 ps, TNS -1.3 ns; eighteenth -48.7 ps, TNS -0.27 ns, hold +9.5 ps; twenty-second -17.4 ps, TNS -17.4 ps, hold +9.1 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
 | row register to tile row register (DR-14) | slack not negative | eighteenth pass routed, flat at SS: +225.1 ps. Bank read registers at the centre: flat at SS first pass -419.7 ps, second pass -199.3 ps; fourth pass -161.6 ps at global route. Group row registers (eighth pass): +43.1 ps at placement, SRAM to row register +117.6 ps; after the tree no longer among the worst paths (row register into tile 0 -5.3 ps); at global route tenth pass -144.6 ps, fifteenth pass (straight bus chains) +246.2 ps with SRAM to row register -131.6 ps; sixteenth (registers 150 um nearer the banks) +140.3 ps, SRAM to row register +40.6 ps; eighteenth +121.1 ps and +2.5 ps | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
 | tile request to queue register (DR-15) | slack not negative | flat at SS: eighteenth pass +138.4 ps; first pass -113.5 ps, second pass +68.2 ps; at global route third pass -51.5 ps, fourth pass -31.6 ps; sixteenth pass +1.7 ps; eighteenth +8.1 ps | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
-| clk_core skew over both levels | 100 ps | flat timing, eighteenth pass 180.2 ps at SS (FF not measured, the session ran out of memory), after its routed ECO 196.1 ps at SS and 152.7 ps at FF; second pass 179.1 ps at SS, 160.0 ps at FF (first pass 520.5 and 352.7 ps); after the designed tree, placement estimate, every top leaf and tile flop within 41 ps at SS on the fifth pass and 57 ps on the ninth (subtrees split for slew), not yet flat-timed | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
+| clk_core skew over both levels | 100 ps | flat timing, twenty-second pass (routed, no ECO) 190.4 ps at SS; eighteenth pass 180.2 ps at SS (FF not measured, the session ran out of memory), after its routed ECO 196.1 ps at SS and 152.7 ps at FF; second pass 179.1 ps at SS, 160.0 ps at FF (first pass 520.5 and 352.7 ps); after the designed tree, placement estimate, every top leaf and tile flop within 41 ps at SS on the fifth pass and 57 ps on the ninth (subtrees split for slew), not yet flat-timed | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
 | top global route overflow | 0 | first pass 829; second pass 570 beside tile 2; third pass 39; fourth pass 190, 175 of it one net over tile 2; fifth pass 19; eighth pass 353 before repair, around the SRAM pin edges and group 1's row registers; fifteenth pass 469 and sixteenth 493 before repair on the second route, 9 congestion markers after repair on the sixteenth; 0 on both routes of the eighteenth and nineteenth (20 congestion rounds) | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
-| top timing at global route | slack not negative | second pass -376.1 ps, third pass -210.3 ps, fourth pass -178.9 ps (TNS -139.7 ns against -244.2) after repair; ninth pass's tree with the slew repair before the route -188.2 ps, TNS -70.8 ns, and with clock nets on M5 to M7 (tenth) -174.2 ps, TNS -61.5 ns, DR-14 -144.6 ps; twelfth (balance on the route) -196.1 ps, TNS -24.1 ns; fifteenth (bus chains) -207.0 ps, TNS -35.4 ns, hold -120.0 ps; sixteenth -189.3 ps, TNS -14.2 ns, hold -141.0 ps; nineteenth -62.3 ps, TNS -0.28 ns, hold -53.8 ps; eighteenth -55.4 ps, TNS -0.11 ns, hold -36.0 ps; twenty-first (grid and port nets) -33.6 ps, TNS -0.10 ns, hold -31.9 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst`, `runs/xattn_top_pass21.rst` |
-| top routed | no router violation | eighteenth pass 104 markers (17 shorts) after five router iterations, in the spine's centre, and 13 (M6 shorts over the SRAMs) after its routed ECO's eleven; second pass 263 markers after five router iterations (first pass 10,864 after one) | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2.rst` |
+| top timing at global route | slack not negative | second pass -376.1 ps, third pass -210.3 ps, fourth pass -178.9 ps (TNS -139.7 ns against -244.2) after repair; ninth pass's tree with the slew repair before the route -188.2 ps, TNS -70.8 ns, and with clock nets on M5 to M7 (tenth) -174.2 ps, TNS -61.5 ns, DR-14 -144.6 ps; twelfth (balance on the route) -196.1 ps, TNS -24.1 ns; fifteenth (bus chains) -207.0 ps, TNS -35.4 ns, hold -120.0 ps; sixteenth -189.3 ps, TNS -14.2 ns, hold -141.0 ps; nineteenth -62.3 ps, TNS -0.28 ns, hold -53.8 ps; eighteenth -55.4 ps, TNS -0.11 ns, hold -36.0 ps; twenty-first (grid and port nets) -33.6 ps, TNS -0.10 ns, hold -31.9 ps; twenty-second (port inputs off the clock gates) +2.9 ps, TNS 0, hold -41.4 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst`, `runs/xattn_top_pass21.rst`, `runs/xattn_top_pass22.rst` |
+| top routed | no router violation | twenty-second pass 72 markers and twenty-first 90 after five router iterations; eighteenth pass 104 markers (17 shorts) after five router iterations, in the spine's centre, and 13 (M6 shorts over the SRAMs) after its routed ECO's eleven; second pass 263 markers after five router iterations (first pass 10,864 after one) | `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass21.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2.rst` |
 | top whole sign-off | SIGNOFF PASS | eighteenth pass: 22 checks pass; `routing`, `slack`, `clocks`, `electrical`, `lvs`, `ir` and `drc` are open; `record` failed only on its stale pending row, now removed; second pass: 21 checks pass; `routing`, `ir`, `drc`, `clocks` and `record` fail, `lvs`, `slack` and `electrical` are open (`gatesim` failed on a stale pending row and passes alone) | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst` |
 | top cells | sign-off size limit 54,000 (36,000 planned) | second pass 58,007 synthesized cells, 53,509 buffers and ties aside; eighth pass 53,415 and 49,223 (Specification, Planned sizes) | synthesis statistics; sign-off `size` on the second pass |
-| top utilization | 52% | eighteenth pass 51.5% routed; second pass 51.2% routed (first pass 58.2%) | `runs/xattn_top_pass18_signoff.rst`, `check-targets`, `runs/xattn_top_pass2_signoff.rst` |
+| top utilization | 52% | twenty-second pass 51.5% routed; eighteenth pass 51.5% routed; second pass 51.2% routed (first pass 58.2%) | `runs/xattn_top_pass18_signoff.rst`, `check-targets`, `runs/xattn_top_pass2_signoff.rst` |
 | top aspect ratio | about 3.5:1 | first pass 3.42:1; second pass 3.0:1, a miss that the taller spine causes | Specification, Top outline; `doc/top_floorplan.rst` |
 | channels between tiles | at most 12 um | 11.88 um | `check-targets` |
-| SLVT share | at most 32% per level | tile 15.8%; top 10.0% (eighteenth pass, routed), 13.4% (second pass) | `runs/xattn_top_pass18_signoff.rst`, `check-targets` |
+| SLVT share | at most 32% per level | tile 15.8%; top 9.9% (twenty-second pass, routed), 10.0% (eighteenth pass, routed), 13.4% (second pass) | `runs/xattn_top_pass18_signoff.rst`, `check-targets` |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.18% at its own workload, 0.33% at the bench's `random` run (25.7 mW), about 0.85% scaled to 66 mW; top at the workload's load, eighteenth pass (grid of `8a7bce4`, routed) 5.74% VDD and 3.00% VSS, worst on the first row above the SRAMs, which the grid of `b7dc8fe` feeds (not yet routed); second pass's grid 3.29% at its own load, 5.83% at the workload's; grid of `8a7bce4` 1.56% VDD and 1.88% VSS on a scratch copy of the second pass | sign-off `ir`, `runs/xattn_top_pass18_signoff.rst`, `runs/top_ir_mesh.rst`, `doc/integration.rst` |
 | power in the sustained workload | (recorded) | top 1,185.6 mW at TT, 1,694 mA per rail, of which 16 tiles 1,056.8 mW and SRAMs 54 mW; one tile 64.2 mW; slow and fast in the record | `make power`, `runs/workload_power.rst` |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile M1-M6, pins on M6; top routed on M2-M7 with an M7-M9 grid | sign-off `routing` |
 | bench coverage | 90% lines and branches | tile passes; top 99.3% lines, 98.7% branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | tile passes; top 26 of 30 and 17 of 20 (100 and 109 caught by the bench's `arbitration` run) | sign-off `mutants`, `runs/top_mutants.rst` |
-| top scan shift | every chain shifts | eighteenth pass PASS, 17 chains, 6,338 cycles; second pass PASS, 6,340 cycles | `runs/xattn_top_pass18_signoff.rst`, `make top-scan-shift` |
+| top scan shift | every chain shifts | twenty-second pass PASS, 17 chains, 6,338 cycles; eighteenth pass PASS, 17 chains, 6,338 cycles; second pass PASS, 6,340 cycles | `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `make top-scan-shift` |
 
 ## What is closed and what is open
 
@@ -136,12 +161,18 @@ Closed at this commit:
   (`make model`), bit-exact model and vector generators.
 * Full RTL of both levels, the tile bench (8 runs, also at 32 lanes) and the
   top bench (12 runs), all passing, also from random initial register values.
-* RTL freeze (`runs/rtl_freeze.rst`) at `2733857`, broken once since, for
-  the row pipeline (`65e6b79`, and `5e73240` for Icarus's sake), with the run
-  record `runs/xattn_top_row_pipeline.rst` as the reason: the change was
-  reviewed against the requirements and the specification (DR-19 to DR-25),
-  the arbiter pipeline model passes with one row register per group, and the
-  top bench gives the same figures in all its runs.
+* RTL freeze (`runs/rtl_freeze.rst`) at `2733857`, broken twice since.
+  First for the row pipeline (`65e6b79`, and `5e73240` for Icarus's sake),
+  with the run record `runs/xattn_top_row_pipeline.rst` as the reason: the
+  change was reviewed against the requirements and the specification
+  (DR-19 to DR-25), the arbiter pipeline model passes with one row register
+  per group, and the top bench gives the same figures in all its runs.
+  Then at `569b064`, with the twenty-first pass's global route as the
+  reason (`runs/xattn_top_pass22.rst`): `qry_valid` and `out_ready` no
+  longer reach a clock gate enable or the scan done flag. Nothing changes
+  at the ports in any cycle, so the architecture and the review table stand;
+  bench, coverage and mutants pass with the same figures and survivors,
+  and the twenty-second pass meets setup at global route.
 * The tile: routed to GDS with LEF and Liberty written one corner a session,
   whole sign-off SIGNOFF PASS, scan shift simulation and four-state reset
   check pass.
@@ -248,10 +279,6 @@ Open:
   tried. The ECO peaks at 44.2 GB and must run alone.
 * Flat timing at SS: -145.4 ps setup, -48.9 ps hold, clock skew over both
   levels 180.2 ps against 100 ps; the FF skew was not measured.
-* `out_ready` into the head states missed by 55 ps at global route and
-  -3.7 ps after the ECO's repair: about 150 um plus twelve logic levels,
-  against a budget that counts from the mean arrival while the registers
-  capture on the early derate.
 * The tree's insertion is about 850 to 900 ps at SS, so the 5% derates
   take about 85 ps from every port path, and holding the roots through the
   tree builder raised it from about 780 ps.
