@@ -120,5 +120,10 @@ the SRAM clock pins are among the latest.
 Not run
 -------
 
-* The routed ECO has not run on this pass. The top's sign-off ran only
-  ``drc``, ``ir`` and ``lvs`` on it (see below).
+* The routed ECO has not run on this pass.
+* Sign-off has not run on it. A run of ``drc``, ``ir`` and ``lvs`` wrote
+  its 1,100 DRC windows as GDS files until the disk was full and stopped
+  there, and its second try was stopped by the kernel for memory (21.5 GB,
+  OOM score 1000) beside the twenty-second pass's detailed route. Its grid
+  is the twenty-second pass's, whose ``ir`` ran (run record "Top,
+  twenty-second pass"); ``drc`` has run on neither.

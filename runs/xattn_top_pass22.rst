@@ -169,6 +169,9 @@ and ``--only lvs -j 2``.
        at 0.7873, mean 0.8441; 18 of 1122 port registers over
      fail slew/func/TT: 177.17 ps (at most 60), u_collector.g_lane[3].hold_data_q[152]$_SDFF_PP0_/CLK;
        61 of 10210 pins over
+   OPEN  ir           0 of 2 items passed, 4556 s
+     fail drop/VSS: 2.5174 % (at most 2.5), 17.6 mV at clock_branch_68_1 (720.414, 142.02)
+     fail drop/VDD: 2.5653 % (at most 2.5), 18 mV at clock_branch_73_1 (719.118, 145.53)
    OPEN  lvs          6 of 7 items passed, 889 s
      fail shorts: 13 shorts: VDD to net78328, _24256_ to net80115, ...
 
@@ -182,6 +185,14 @@ are the slew pins. The port skew misses the 55.6 ps window by 1.2 ps on 18
 registers, the K/V write data registers' gated branch being the earliest,
 and the clock pins over 60 ps at TT are the gated subtrees' leaves, as at
 the tree stage.
+
+The IR drop at the sustained workload fell from 5.74% (VDD) and 3.00%
+(VSS) on the eighteenth pass to 2.57% and 2.52%, with the SRAM grid fed on
+every row and the clock pads five times smaller. What is left is one spot:
+16 clock branches leave the same distribution node westward along the same
+line, and each places a ``BUFx16f`` repeater at the same two points, at the
+node and 80 um west of it, where the placer stacks them. The next pass
+should share those repeaters between branches or spread them.
 
 The own checks on this database:
 

@@ -81,6 +81,8 @@ without the ECO (`slack`, `clocks`, `electrical`, `ir`, `lvs`), reads:
 * `clocks`: port skew 56.8 ps against the 55.6 ps window (18 K/V write
   data registers early), 61 clock pins over 60 ps at TT.
 * `electrical`: 881 pins over the slew limit at SS.
+* `ir`: 2.57% on VDD and 2.52% on VSS against 2.5% (eighteenth pass 5.74%
+  and 3.00%), worst at a stack of 16 clock branch repeaters.
 * `lvs`: 13 shorts.
 
 Flat timing at SS reads -184.1 ps setup and -36.1 ps hold, and the clock
@@ -146,7 +148,7 @@ partial sign-off runs, flat timing, scan shift and target checks ran at
 | top aspect ratio | about 3.5:1 | first pass 3.42:1; second pass 3.0:1, a miss that the taller spine causes | Specification, Top outline; `doc/top_floorplan.rst` |
 | channels between tiles | at most 12 um | 11.88 um | `check-targets` |
 | SLVT share | at most 32% per level | tile 15.8%; top 9.9% (twenty-second pass, routed), 10.0% (eighteenth pass, routed), 13.4% (second pass) | `runs/xattn_top_pass18_signoff.rst`, `check-targets` |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.18% at its own workload, 0.33% at the bench's `random` run (25.7 mW), about 0.85% scaled to 66 mW; top at the workload's load, eighteenth pass (grid of `8a7bce4`, routed) 5.74% VDD and 3.00% VSS, worst on the first row above the SRAMs, which the grid of `b7dc8fe` feeds (not yet routed); second pass's grid 3.29% at its own load, 5.83% at the workload's; grid of `8a7bce4` 1.56% VDD and 1.88% VSS on a scratch copy of the second pass | sign-off `ir`, `runs/xattn_top_pass18_signoff.rst`, `runs/top_ir_mesh.rst`, `doc/integration.rst` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.18% at its own workload, 0.33% at the bench's `random` run (25.7 mW), about 0.85% scaled to 66 mW; top at the workload's load, twenty-second pass (grid of `b7dc8fe`, routed, no ECO) 2.57% VDD and 2.52% VSS, worst at 16 stacked clock branch repeaters; eighteenth pass (grid of `8a7bce4`, routed) 5.74% VDD and 3.00% VSS, worst on the first row above the SRAMs, which the grid of `b7dc8fe` feeds; second pass's grid 3.29% at its own load, 5.83% at the workload's; grid of `8a7bce4` 1.56% VDD and 1.88% VSS on a scratch copy of the second pass | sign-off `ir`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/top_ir_mesh.rst`, `doc/integration.rst` |
 | power in the sustained workload | (recorded) | top 1,185.6 mW at TT, 1,694 mA per rail, of which 16 tiles 1,056.8 mW and SRAMs 54 mW; one tile 64.2 mW; slow and fast in the record | `make power`, `runs/workload_power.rst` |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile M1-M6, pins on M6; top routed on M2-M7 with an M7-M9 grid | sign-off `routing` |
 | bench coverage | 90% lines and branches | tile passes; top 99.3% lines, 98.7% branches | sign-off `coverage` |
@@ -244,47 +246,44 @@ Closed at this commit:
 
 Open:
 
-* The top is not signed off. Its latest whole sign-off run, on the
-  eighteenth pass's routed database without the ECO
-  (`runs/xattn_top_pass18_signoff.rst`), leaves open:
-  * `slack`: setup -166.6 ps at SS on 114 endpoints (a scan hop from tile
-    15 into collector lane 3, the `kv_data` bits, the request queues'
-    popped flags, the arbiter's tile valid registers), output setup
-    -10.8 ps into `out_valid`, hold -31.9 ps at FF on 457 endpoints.
-    The `kv_data` misses come from the extracted route making the K/V
-    data gate's branch the earliest and from six hold buffers around each
-    bit's port buffer.
-  * `clocks`: 33 clock pins over 60 ps at TT (worst 152.1 ps).
-  * `electrical`: 905 pins over the slew limit at SS on the routed
-    extraction.
-  * `lvs`: 13 shorts where the router left its 17.
-  * `ir`: 5.74% on VDD and 3.00% on VSS against 2.5%. The worst spot is
-    the first row above the SRAMs, whose VDD rail had no via to M5 over
-    each macro; the grid now has one there (not yet routed). Stacked
-    clock branch repeaters (22.8 mV) and the SRAM channels (21.0 mV on
-    VSS) come next and are not yet changed.
-  * `drc`: 160 M5.W.3 markers on the M5 landings of the SRAM grid's
-    stacked vias, now drawn at a cut pitch whose landings the rule allows
-    (not yet routed), 2 M4.S.2 and 1 V5.S.1-2-3.
-  * `routing`: the router's 104 markers (17 shorts), in the spine's
-    centre among the SRAMs.
-* The routed ECO's repair closes setup and hold on its own estimate
-  (-3.7 ps, +10.0 ps), but the new route that follows it moves the clock
-  and the repaired nets: on the eighteenth pass it reads setup -320.9 ps
-  at SS (271 endpoints, `qry_data` behind hold buffers at the port
-  buffers), hold -50.7 ps at FF (453), 416 slew pins, port skew 61.7 ps
-  and 59 clock pins over 60 ps at TT. Port nets are now kept out of the
-  repairs, which has not run, and a second ECO round on the ECO's own
-  extraction, or a route that keeps the clock's wires, is still to be
-  tried. The ECO peaks at 44.2 GB and must run alone.
-* Flat timing at SS: -145.4 ps setup, -48.9 ps hold, clock skew over both
-  levels 180.2 ps against 100 ps; the FF skew was not measured.
+* The top is not signed off. Its latest whole sign-off run is the
+  eighteenth pass's (`runs/xattn_top_pass18_signoff.rst`), which left
+  `slack`, `clocks`, `electrical`, `lvs`, `ir`, `drc` and `routing` open.
+  On the twenty-second pass's routed database without the ECO
+  (`runs/xattn_top_pass22.rst`) the open items read:
+  * `slack`: setup -200.8 ps at SS on 52 endpoints, all tile scan outputs
+    into top scan inputs, which the flow now times (twenty-third pass,
+    not yet routed); hold -57.4 ps at FF on 555 endpoints between clock
+    branches.
+  * `clocks`: port skew 56.8 ps against 55.6 ps, 61 clock pins over 60 ps
+    at TT (the gated subtrees' leaves).
+  * `electrical`: 881 pins over the slew limit at SS.
+  * `lvs`: 13 shorts, where the router left 72 markers.
+  * `ir`: 2.57% on VDD and 2.52% on VSS against 2.5% (eighteenth pass
+    5.74% and 3.00%), worst among the 16 clock branch repeaters that sit
+    on one spot west of a distribution node (clock_branch_59 to 74), the
+    next cause to fix.
+  * `drc` and `routing` have not run on the new grid.
+* The clock leaves spread from 839.9 to 1,007.4 ps at SS on the routed
+  twenty-second pass, where its global route's branches lay between 878
+  and 949 ps, so flat skew over both levels is 190.4 ps at SS and
+  153.7 ps at FF against 100 ps. Branches rich in pads and gates are early
+  at FF and branches rich in wire late, so a balance at SS alone leaves FF
+  skew, and the detailed route adds to the wire. This is the cause to work
+  on next, together with the ECO below.
+* The routed ECO's repair closes setup and hold on its own estimate, but
+  the new route that follows it moves the clock and the repaired nets: on
+  the eighteenth pass it read setup -320.9 ps at SS and hold -50.7 ps at
+  FF after it. Port nets are now kept out of its repairs, which has not
+  run, and a second ECO round on the ECO's own extraction, or a route that
+  keeps the clock's wires, is still to be tried. The ECO peaks at 44.2 GB
+  and must run alone.
 * The tree's insertion is about 850 to 900 ps at SS, so the 5% derates
   take about 85 ps from every port path, and holding the roots through the
   tree builder raised it from about 780 ps.
 * IR at the sustained workload (tiles at 66.1 mW, 1,694 mA per rail): the
   grid of `8a7bce4`, which read 1.56% and 1.88% on a scratch copy of the
-  second pass, reads 5.74% and 3.00% on the routed eighteenth pass, worst
+  second pass, read 5.74% and 3.00% on the routed eighteenth pass, worst
   on the first row above the SRAMs rather than in the tiles. The tile's
   own drop at that load is not measured: 0.33% at the
   bench's `random` run (25.7 mW), about 0.85% scaled, over its 0.5% share,
