@@ -75,3 +75,4 @@ xattn_top_pass22_groute,global route,2.9,0,-41.4,0,,,"flow of 3476acc from synth
 xattn_top_pass22_route,final,-28.5,-420.7,-57.4,,72,,"make top-gds TOP_VARIANT=p22, 12 threads: five router passes to 72 markers in 1 h 15 min, 32.2 GB; final report on the flow's extraction: u_heads insert registers into the arbiter, launched 158 ps after capture; clock leaves 510.9 to 1,007.4 ps over both corners"
 xattn_top_pass22_signoff,partial sign-off,-200.8,-900.5,-57.4,,,,"signoff --only slack,clocks,electrical,ir and --only lvs at 666c7db on the routed database without ECO: setup misses are tile scan outputs into top scan inputs in func mode (cut in the flow until 666c7db), hold at FF over 555 endpoints, 881 slew pins at SS, port skew 56.8 ps, 61 clock pins over 60 ps at TT, lvs 13 shorts; flat SS -184.1 ps, skew 190.4 ps; FF hold -57.4 ps, skew 153.7 ps; scan shift and target checks pass"
 xattn_top_pass23_cts,clock tree,-417.5,-1376.8,9.1,,,,"flow of 666c7db from synthesis (scan inputs keep their setup check), 12 threads: every failing endpoint a tile scan output into a top scan input, the worst through 1,109 ps of buffered wire from tile 15 to collector lane 3; the cause is the stitch's choice of the first flop after each tile"
+xattn_top_pass23_groute,global route,-173.0,-435.4,-44.6,0,,,"three tile scan hops into the collector still miss after the setup repair (tile 15's from -417.5 to -97.5 ps); every other endpoint within 0.5 ps; 14.70% of tracks; not routed, the stitch is to change first"

@@ -42,8 +42,26 @@ from the tile's pin. The next pass should start the second half at the
 flop nearest the tile's ``scan_out`` pin, and end the first half at the
 flop nearest its ``scan_in`` pin.
 
+Global route
+------------
+
+=========================  ==================  ==================
+figure                     twenty-second pass  twenty-third pass
+=========================  ==================  ==================
+setup at SS                +2.9 ps             -173.0 ps
+TNS                        0                   -435.4 ps
+hold at FF                 -41.4 ps            -44.6 ps
+overflow                   0                   0
+track use                  14.68%              14.70%
+branches on the route      878 to 949 ps       890 to 952 ps
+=========================  ==================  ==================
+
+The setup repair took tile 15's hop from -417.5 to -97.5 ps, but three
+hops still miss (tile 8 into collector lane 2, -173.0 ps, tile 7 into lane
+1, -164.5 ps, and tile 15), and every other endpoint is within 0.5 ps. So
+the pass is not routed: the stitch is to be changed first.
+
 Not run
 -------
 
-The global route of this pass was still running when this record was
-written, and no later stage has run.
+The detailed route and every later stage of this pass.

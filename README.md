@@ -115,8 +115,8 @@ the sign-off configuration and scripts of `b7dc8fe`. The twenty-first
 pass ran the flow of `b7dc8fe` from synthesis to GDS. The twenty-second ran
 the flow of `3476acc` (RTL of `569b064`) from synthesis to GDS, and its
 partial sign-off runs, flat timing, scan shift and target checks ran at
-`666c7db`. The twenty-third ran the flow of `666c7db` from synthesis through the
-tree. The power figures come from
+`666c7db`. The twenty-third ran the flow of `666c7db` from synthesis to global
+route. The power figures come from
 `make power` as committed in `56684e6`, and the top's hand-off views from
 `2a833aa`.
 
@@ -269,7 +269,9 @@ Open:
 * With scan inputs timed in the flow (twenty-third pass,
   `runs/xattn_top_pass23.rst`), the tree stage reads -417.5 ps, all on
   scan hops from tiles into the top, the worst over 1,109 ps of buffered
-  wire: the stitch joins each tile's chain to a flop far from its pin. The
+  wire, and its global route -173.0 ps on three of them with every other
+  endpoint within 0.5 ps: the stitch joins each tile's chain to a flop far
+  from its pin. The
   stitch is to start and end each tile's part of the chain at the flops
   nearest its pins.
 * The clock leaves spread from 839.9 to 1,007.4 ps at SS on the routed
