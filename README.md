@@ -204,9 +204,10 @@ Closed at this commit:
   pointers) are caught by the bench's `arbitration` run, which checks each
   head's first result beat to the cycle against a model of the
   specification's arbitration rules (`runs/top_mutants.rst`). CI runs in
-  three lanes and passed on a clean clone of `58245ab` in 11.0 minutes,
-  beside the twenty-second pass's sign-off and the twenty-third pass's
-  placement; the commits after it change only documents and run records. The top bench keeps its test steps
+  three lanes and passed on clean clones of `58245ab` in 11.0 minutes and
+  of `8f44337` in 10.8 minutes, beside the twenty-second pass's sign-off
+  and the twenty-third pass's flow; the commits after `8f44337` change only
+  documents and run records. The top bench keeps its test steps
   as static methods of one class, which Verilator compiles once instead of
   inlining them into one coroutine, so it builds in 33 s instead of 769 s
   with `make topbench-build`'s flags, with the same output in every run.
