@@ -8,6 +8,7 @@
 set ::clock_block [ord::get_db_block]
 set block $::clock_block
 set dbu [$block getDbUnitsPerMicron]
+set ::clock_dbu $dbu
 set clock_net [$block findNet clk_core]
 set die [$block getDieArea]
 set ::clock_repeater [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
@@ -48,7 +49,12 @@ proc clock_buffer {name master x y input_net} {
 # repeaters at most a segment apart. A path into a node ends with a repeater
 # at the node, so that the node's loads hang on a short net, and a branch
 # starts with one at its node.
-proc clock_path {name input_net x0 y0 x1 y1 anchor} {
+# A branch's repeaters are shifted along its wire by its stagger (in um),
+# within what keeps every segment under the limit. On the twenty-second
+# pass 16 branches left one node westward along the same line, and their
+# BUFx16f repeaters, placed at the same two points, were the block's worst
+# IR drop spot (2.57% against 2.5%).
+proc clock_path {name input_net x0 y0 x1 y1 anchor {stagger 0.0}} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {max(1, int(ceil($length / double($::clock_segment))))}]
   if {$anchor eq "start"} {
@@ -56,10 +62,19 @@ proc clock_path {name input_net x0 y0 x1 y1 anchor} {
   } else {
     set steps [lrange [clock_steps $count] 1 end]
   }
+  set shift [expr {$stagger * $::clock_dbu}]
+  set room [expr {min($::clock_segment - $length / double($count), $length / double($count) / 2)}]
+  set shift [expr {max(-$room, min($room, $shift))}]
   set net $input_net
   set index 0
   foreach step $steps {
     set along [expr {$length * $step / double($count)}]
+    if {$step == 0} {
+      # The first repeater moves off the node by 0 to 16 um in turn.
+      set along [expr {min(max(0.0, ($stagger + 16.0) / 2.0) * $::clock_dbu, $length / 2.0)}]
+    } else {
+      set along [expr {$along + $shift}]
+    }
     if {$along <= abs($x1 - $x0)} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
       set y $y0
@@ -231,8 +246,12 @@ proc nearest_node {x y} {
   return [lindex $best 0]
 }
 
+# The branches of one node are staggered in turn over nine positions 4 um
+# apart, so that at most every ninth branch of a node places its repeaters
+# at the same points.
 set chains {}
 set index 0
+set node_branches [dict create]
 foreach branch $branches {
   lassign $branch kind root
   lassign [pin_centre $root] x y
@@ -240,7 +259,9 @@ foreach branch $branches {
   if {$kind eq "tile"} {
     set y [expr {$y > $centre_y ? $y - 2000 : $y + 2000}]
   }
-  set net [clock_path clock_branch_$index $node_net $node_x $node_y $x $y start]
+  dict incr node_branches [$node_net getName]
+  set turn [expr {([dict get $node_branches [$node_net getName]] - 1) % 9}]
+  set net [clock_path clock_branch_$index $node_net $node_x $node_y $x $y start [expr {4.0 * ($turn - 4)}]]
 
   # A tile's chain ends in a repeater at the pin. On the tenth pass the wire
   # of up to 120 um from the node into the pin read 90 ps and 299 ps of slew
@@ -311,6 +332,11 @@ proc split_groups {iterms limit} {
   return [concat [split_groups $low $limit] [split_groups $high $limit]]
 }
 
+# A leaf net, which drives no buffer, qualifies once its loads span more
+# than 100 um. On the twenty-second pass the tree builder left two leaf nets
+# of collector lane 3's hold registers over 232 and 154 um, and one of a
+# north register tap over 106 um, each on one BUFx16f; their 61 flops were
+# every clock pin over sign-off's 60 ps slew limit at TT (177.2 ps worst).
 proc split_qualifies {loads} {
   set buffer_loads 0
   foreach iterm $loads {
@@ -318,11 +344,15 @@ proc split_qualifies {loads} {
       incr buffer_loads
     }
   }
+  lassign [load_box $loads] x0 y0 x1 y1
+  set span [expr {($x1 - $x0) + ($y1 - $y0)}]
+  if {$buffer_loads == 0} {
+    return [expr {[llength $loads] > 1 && $span > 100 * $::clock_dbu}]
+  }
   if {$buffer_loads < 3} {
     return 0
   }
-  lassign [load_box $loads] x0 y0 x1 y1
-  return [expr {($x1 - $x0) + ($y1 - $y0) > 80 * $::clock_dbu}]
+  return [expr {$span > 80 * $::clock_dbu}]
 }
 
 proc net_loads {net} {

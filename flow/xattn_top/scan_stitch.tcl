@@ -122,6 +122,109 @@ proc toward_port {block order port_name end} {
   return $order
 }
 
+# The flop of a list nearest a pin, taken out of the list: {flop rest distance}
+proc nearest_flop {order iterm} {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach inst $order {
+    set flop_box [$inst getBBox]
+    set x [expr {([$flop_box xMin] + [$flop_box xMax]) / 2}]
+    set y [expr {([$flop_box yMin] + [$flop_box yMax]) / 2}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return [list [lindex $order $best] [lreplace $order $best $best] $best_distance]
+}
+
+# BUFFERS BETWEEN PORTS AND TILES
+# Timing-driven placement buffers each scan port's net to its tile like any
+# long wire, and those repeaters lay toward the port. Left in place they
+# became the first and last hops of each tile's part of its chain: on the
+# twenty-fourth pass's first try, 8 and more repeaters lay between a north
+# tile's scan_out and the south strip. They are removed before stitching,
+# so that each hop is a wire from one chain cell to the next, which the
+# repair after stitching buffers on its own.
+proc buffer_driver {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  return $driver
+}
+
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc remove_buffers {buffers} {
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+}
+
+# From a tile's scan input back to its port: returns the port's net, with
+# the buffers removed and the tile's input disconnected.
+proc input_from_port {block tile_input port_name} {
+  set net [$tile_input getNet]
+  set buffers {}
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [buffer_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [input_count $net] != 1 || [llength $buffers] > 256} {
+      utl::error FLW 994 "Scan input [[$tile_input getInst] getName]/[[$tile_input getMTerm] getName] does not reach $port_name through single-load buffers."
+    }
+    lappend buffers [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[[lindex [$net getBTerms] 0] getName] ne $port_name} {
+    utl::error FLW 996 "Scan input [[$tile_input getInst] getName]/[[$tile_input getMTerm] getName] reaches [[lindex [$net getBTerms] 0] getName], not $port_name."
+  }
+  $tile_input disconnect
+  remove_buffers $buffers
+  return [list $net [llength $buffers]]
+}
+
+# From a scan output port back to its tile: returns the tile's output pin,
+# with the buffers removed and the port disconnected.
+proc output_to_tile {block port tile} {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 995 "Scan port [$port getName] has no net."
+  }
+  set buffers {}
+  while {1} {
+    set driver [buffer_driver $net]
+    if {$driver ne "" && [$driver getInst] eq $tile} break
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [input_count $net] > 1 || [llength $buffers] > 256} {
+      utl::error FLW 997 "Scan port [$port getName] does not reach tile [$tile getName] through single-load buffers."
+    }
+    lappend buffers [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  $port disconnect
+  remove_buffers $buffers
+  return [list $driver [llength $buffers]]
+}
+
 proc stitch {block first_net order} {
   set previous $first_net
   foreach inst $order {
@@ -176,16 +279,6 @@ if {[dict size $tiles] != 16} {
 # tile pin's 722 ps budget and a port's 500 ps cannot share one cycle.
 # Eight strips of equal count from west to east are each split in a lower
 # half for south tile c and an upper half for north tile c + 8.
-proc disconnect_port {block name} {
-  set port [$block findBTerm $name]
-  set net [$port getNet]
-  if {$net eq "NULL"} {
-    utl::error FLW 978 "Scan port $name has no net."
-  }
-  $port disconnect
-  return [list $port $net]
-}
-
 set by_x [lsort -real -index 1 $core_flops]
 set total [llength $by_x]
 for {set column 0} {$column < 8} {incr column} {
@@ -194,27 +287,40 @@ for {set column 0} {$column < 8} {incr column} {
   set half [expr {[llength $by_y] / 2}]
   foreach head [list $column [expr {$column + 8}]] share [list [lrange $by_y 0 [expr {$half - 1}]] [lrange $by_y $half end]] {
     set order [by_clock $share]
-    set middle [expr {[llength $order] / 2}]
 
-    # The first half takes whatever drives the tile's first scan input, which
-    # is the port or a buffer that placement put on it.
-    set tile_input [[dict get $tiles $head] findITerm "scan_in\[0\]"]
-    set source [$tile_input getNet]
-    if {$source eq "NULL"} {
+    # The hop from the top into the tile and the hop out of it share a
+    # cycle with the tile's own path to or from its pin, so the first half
+    # ends at the share's flop nearest the tile's scan_in[0], and the second
+    # half starts at the flop nearest the tile's last scan output. On the
+    # twenty-third pass, with the halves only turned toward the ports, tile
+    # 15's hop ran 1,109 ps of buffered wire into the collector and missed
+    # setup by 417.5 ps after the tree. The longer hops that the two moved
+    # flops leave lie between top flops, with a whole cycle.
+    set tile [dict get $tiles $head]
+    set tile_input [$tile findITerm "scan_in\[0\]"]
+    if {$tile_input eq "NULL" || [$tile_input getNet] eq "NULL"} {
       utl::error FLW 973 "Tile $head has no net on scan_in\[0\]."
     }
-    $tile_input disconnect
-    set before [toward_port $block [lrange $order 0 [expr {$middle - 1}]] "scan_in\[$head\]" first]
+    lassign [input_from_port $block $tile_input "scan_in\[$head\]"] source removed_in
+    set port [$block findBTerm "scan_out\[$head\]"]
+    lassign [output_to_tile $block $port $tile] tile_pin removed_out
+    lassign [nearest_flop $order $tile_input] last_in rest in_distance
+    lassign [nearest_flop $rest $tile_pin] first_out rest out_distance
+    set middle [expr {[llength $rest] / 2}]
+    set before [toward_port $block [lrange $rest 0 [expr {$middle - 1}]] "scan_in\[$head\]" first]
+    lappend before $last_in
     $tile_input connect [stitch $block $source $before]
 
-    # The second half starts on the net that the tile's last chain drove to
-    # the port. That net is renamed, because it keeps the port's name and
-    # written Verilog would join the two again.
-    lassign [disconnect_port $block "scan_out\[$head\]"] port tile_output
+    # The second half starts on the tile's own output net, renamed so that
+    # written Verilog cannot join it to the port again.
+    set tile_output [$tile_pin getNet]
     $tile_output rename "tile_scan_out_$head"
-    set after [toward_port $block [lrange $order $middle end] "scan_out\[$head\]" last]
+    set after [concat [list $first_out] [toward_port $block [lrange $rest $middle end] "scan_out\[$head\]" last]]
     $port connect [stitch $block $tile_output $after]
-    utl::info FLW 974 "Scan chain $head holds $middle and [expr {[llength $order] - $middle}] top flops around tile [[dict get $tiles $head] getName]."
+    utl::info FLW 974 "Scan chain $head holds [llength $before] and [llength $after] top flops around tile [$tile getName],\
+      [format %.1f [expr {double($in_distance) / $dbu}]] um from the last into the tile and\
+      [format %.1f [expr {double($out_distance) / $dbu}]] um from the tile to the first;\
+      $removed_in and $removed_out port buffers removed."
   }
 }
 
