@@ -161,7 +161,12 @@ README.
        VSS against 2.5%, worst in the cell rails along the north tile row,
        16 um from the nearest M6 strap, while the spine averages 1.3 mV. The
        fourth pass adds an M6 pair along that edge, not yet read by ``ir``
-       (runs/xattn_top_pass2_signoff.rst, runs/xattn_top_pass4.rst)
+       (runs/xattn_top_pass2_signoff.rst, runs/xattn_top_pass4.rst). At the
+       sustained workload with bump-sized feeds, the twenty-second pass
+       reads 2.57% and 2.52%, at stacked clock branch repeaters, and the
+       twenty-fourth 2.77% and 3.37%, at the first repeaters of the
+       branches that leave one distribution node (runs/xattn_top_pass22.rst,
+       runs/xattn_top_pass24.rst)
 
    * - DR-14
      - The request window has no spare cycle, and the farthest bus wire is
@@ -182,7 +187,9 @@ README.
        at placement and -5.3 ps after the tree on this path, not yet at
        global route (runs/xattn_top_pass2_signoff.rst,
        runs/xattn_top_pass4.rst, runs/xattn_top_row_pipeline.rst,
-       runs/xattn_top_pass8.rst)
+       runs/xattn_top_pass8.rst). Routed and flat-timed at SS, the
+       eighteenth pass reads +225.1 ps and the twenty-fourth +218.3 ps
+       (runs/xattn_top_pass18_signoff.rst, runs/xattn_top_pass24.rst)
 
    * - DR-15
      - A clock trunk from the south edge along the spine leaves about 490 ps
@@ -200,7 +207,11 @@ README.
        and an H-tree to the tile pairs, with every branch padded to the
        tiles' flops: on the fifth pass every top leaf and tile flop lies
        within 41 ps at SS by the placement estimate, not yet flat-timed
-       (runs/xattn_top_pass2_signoff.rst, runs/xattn_top_pass4.rst)
+       (runs/xattn_top_pass2_signoff.rst, runs/xattn_top_pass4.rst). Routed
+       and flat-timed, the twenty-fourth pass reads 169.4 ps of skew at SS
+       and 140.0 ps at FF, the leaves spreading more after the detailed
+       route than at global route, and the request path +90.5 ps at SS
+       (runs/xattn_top_pass24.rst)
 
    * - DR-16
      - After a reset or K/V clear, a framing rule that drops beats up to the

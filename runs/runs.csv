@@ -76,3 +76,8 @@ xattn_top_pass22_route,final,-28.5,-420.7,-57.4,,72,,"make top-gds TOP_VARIANT=p
 xattn_top_pass22_signoff,partial sign-off,-200.8,-900.5,-57.4,,,,"signoff --only slack,clocks,electrical,ir and --only lvs at 666c7db on the routed database without ECO: setup misses are tile scan outputs into top scan inputs in func mode (cut in the flow until 666c7db), hold at FF over 555 endpoints, 881 slew pins at SS, port skew 56.8 ps, 61 clock pins over 60 ps at TT, lvs 13 shorts; flat SS -184.1 ps, skew 190.4 ps; FF hold -57.4 ps, skew 153.7 ps; scan shift and target checks pass"
 xattn_top_pass23_cts,clock tree,-417.5,-1376.8,9.1,,,,"flow of 666c7db from synthesis (scan inputs keep their setup check), 12 threads: every failing endpoint a tile scan output into a top scan input, the worst through 1,109 ps of buffered wire from tile 15 to collector lane 3; the cause is the stitch's choice of the first flop after each tile"
 xattn_top_pass23_groute,global route,-173.0,-435.4,-44.6,0,,,"three tile scan hops into the collector still miss after the setup repair (tile 15's from -417.5 to -97.5 ps); every other endpoint within 0.5 ps; 14.70% of tracks; not routed, the stitch is to change first"
+xattn_top_pass24_cts,clock tree,-17.8,-17.8,8.0,,,,"flow of db0a7c5 from synthesis (scan stitch at the tile pins with the port-to-tile repeaters removed, staggered branch repeaters, wide leaf nets split), 12 threads: one endpoint, the write gate's enable; 28 nets and 146 buffers split; 79 clock pins over 60 ps at SS against 100"
+xattn_top_pass24_groute,global route,-4.0,-4.0,-36.3,0,,,"one endpoint (out_ready into head_state[0]), no scan hop among the worst; branches 889 to 937 ps; 14.62% of tracks"
+xattn_top_pass24_route,final,-54.2,-1109.5,-44.8,,91,,"make top-gds TOP_VARIANT=p24, 12 threads: five router passes to 91 markers (16 shorts) in 1 h 23 min, 32.1 GB; final report on the flow's extraction: tile 0's reset register placed far from its tile, the arbiter's took_row copy into queue 9"
+xattn_top_pass24_signoff,partial sign-off,-54.2,-954.7,-54.6,,,,"signoff --only slack,clocks,electrical,ir and --only lvs,routing with the configuration of db0a7c5 on the routed database without ECO: hold -49.4 ps at FF over 343 endpoints, 781 slew pins at SS, port skew passes, 20 clock pins over 60 ps at TT, ir 3.37% VSS and 2.77% VDD at a node's packed branch repeaters, lvs 14 shorts; flat SS -40.0 ps, skew 169.4 ps; FF hold -60.7 ps, skew 140.0 ps; scan shift and target checks pass"
+xattn_top_pass22_drc,drc,,,,,,,"signoff --only drc at f193392 on the twenty-second pass's GDS (grid of b7dc8fe), 1,101 of 5,504 windows, 5,819 s: 2 M6.S.2 markers where the router left one; no V6 spacing or M5.W.3 marker"

@@ -13,85 +13,70 @@ collector, the valid/ready streams and the APB registers.
 
 ![Routed top, signal wires on M4 to M7](runs/xattn_top_routed.png)
 
-The picture is the routed top of the eighteenth pass, signal wires on M4
-to M7 without the supply grid (`runs/xattn_top_pass18_signoff.rst`, drawn
-by `flow/xattn_top/picture_routed.tcl` on that pass's database): two rows
-of eight tiles (south row R0, north row MX) facing the spine, the 12 SRAM
-macros in its centre, and each group bus in a band along its tile row. The placement
-density is in `runs/xattn_top_placed.png` and the routed tile in
+The picture is the routed top of the twenty-fourth pass, signal wires on
+M4 to M7 without the supply grid (`runs/xattn_top_pass24.rst`, drawn by
+`make top-picture-routed TOP_VARIANT=p24`): two rows of eight tiles (south
+row R0, north row MX) facing the spine, the 12 SRAM macros in its centre,
+and each group bus in a band along its tile row. The placement density is
+in `runs/xattn_top_placed.png` and the routed tile in
 `runs/xattn_tile_routed.png`.
 
 **Status: not signed off.** The tile is routed to GDS and its whole
 sign-off run ends SIGNOFF PASS, and its hand-off views pass their read-back
-check. The top's eighteenth pass (flow of `88a416e`) is routed to GDS with
-104 router markers, and its whole sign-off run at `67e9759`
-(`runs/xattn_top_pass18_signoff.rst`) is the first since the second pass.
-Against the second pass it passes `structure`, `grid`, `power`, `macros`
-and the port skew of `clocks`, and it reads:
+check. The top's latest whole sign-off run is the eighteenth pass's
+(`runs/xattn_top_pass18_signoff.rst`, 22 checks pass; `routing`,
+`slack`, `clocks`, `electrical`, `lvs`, `ir` and `drc` open). Since then
+each pass has been judged by the parts of a sign-off run that its changes
+touch, without the routed ECO.
 
-* `slack`: setup -166.6 ps at SS on 114 endpoints (-259.5 ps on 2,814),
-  hold -31.9 ps at FF on 457 (-73.9 ps on 3,172). Shift setup is met, and
-  in flat timing the group buses and the tile requests meet setup (DR-14
-  +225.1 ps, DR-15 +138.4 ps).
-* `clocks`: port skew 48.6 ps against the 55.6 ps window (81.7 ps
-  before), 33 clock pins over 60 ps at TT (124 before).
-* `electrical`: 905 pins over the slew limit at SS (71 before).
-* `lvs`: 13 shorts (35 before), where the router left its 17.
-* `ir`: 5.74% on VDD and 3.00% on VSS against 2.5%, worst on the first
-  row above the SRAMs, whose VDD rail had no via to M5 over the macros.
-* `drc`: 160 M5.W.3 markers (an M5 width that is an even multiple of the
-  minimum) on the M5 landings of the SRAM grid's stacked vias, and three
-  others, on the deck's 1,101 windows; no V6 spacing marker (14,381
-  before).
-* `routing`: the router's 104 markers (255 before), in the spine's centre.
+The twenty-fourth pass (`runs/xattn_top_pass24.rst`, flow of `db0a7c5`
+from synthesis to GDS, RTL of `569b064`) stitches each tile's part of its
+scan chain at the top flops nearest the tile's pins, staggers the clock
+branch repeaters that had stacked at one node, and splits wide leaf clock
+nets. It reads -17.8 ps after the tree and -4.0 ps at global route (one
+endpoint, `out_ready`), with 0 overflow; the twenty-third pass read
+-417.5 ps and -173.0 ps on scan hops. Routed, it left 91 router markers.
+Part of a sign-off run on it, without the ECO, reads:
 
-The run ends SIGNOFF FAIL on `record` alone, whose pending row had nothing
-left under it once the run wrote the top's first 23 figures to
-`runs/signoff.csv`; the row is removed, which leaves the run OPEN.
+* `slack`: setup -54.2 ps at SS on 65 endpoints, the worst a tile reset
+  register placed at the far end of the spine from its tile, then the
+  arbiter's `took_row` copy into queue 9's copies (-40.0 ps); no scan hop
+  fails. Hold -54.6 ps at SS
+  on 26 endpoints and -49.4 ps at FF on 343 (twenty-second pass 555), the
+  worst from `scan_in[5]` into its chain's first flop.
+* `electrical`: 781 pins over the slew limit at SS (twenty-second pass
+  881, mostly on the crossbar's select nets).
+* `clocks`: port skew within the 55.6 ps window at every corner
+  (twenty-second pass 56.8 ps); 20 clock pins over 60 ps at TT, 85.4 ps
+  worst (twenty-second pass 61 pins, 177.2 ps), after the wide leaf nets
+  were split.
+* `lvs`: 14 shorts, where the router left 16 among its 91 markers.
+* `ir`: 2.77% on VDD and 3.37% on VSS against 2.5%, worse than the
+  twenty-second pass's 2.57% and 2.52%. The stagger spread the branch
+  repeaters 80 um west of the node, the old worst spot, but the first
+  repeaters of the node's branches now sit in one strip of five rows
+  beside the node (23 of them and two other `BUFx16f` within 22 x
+  1.4 um), which is the new worst spot. They are to be spread across
+  rows, or the branches leaving a node to share their first stages.
+* `routing` had not ended when this was written, and `drc` did not run
+  on this pass.
 
-Flat timing of both levels at SS reads -145.4 ps setup and -48.9 ps hold,
-and the clock skew over both levels is 180.2 ps against 100 ps. Scan shift
-and the target checks pass on this database.
+Flat timing at SS reads -40.0 ps setup and -65.9 ps hold, and the clock
+skew over both levels is 169.4 ps for setup against 100 ps (twenty-second
+pass 190.4 ps); at FF setup is met, hold reads -60.7 ps on 362 endpoints
+and the skew is 140.0 ps. Scan shift (17 chains, 6,338 cycles) and the
+target checks pass on this database. On the twenty-second pass's GDS,
+`drc` (the deck's 1,101 windows) found only 2 M6.S.2 markers, at a spot
+where the router had left one of its own: the grid's V6 and M5.W.3
+markers are gone.
 
-The routed ECO routes every net again from one global route, and on the
-eighteenth pass it left 13 router markers (M6 shorts over the SRAMs) where
-the pass's own route left 104. Its repair did not survive that new route,
-though: in part of a sign-off run it read setup -320.9 ps at SS on 271
-endpoints, because the hold repair put weak buffers between input pins and
-their port buffers, and hold -50.7 ps at FF on 453 endpoints, because the
-clock was routed again too. Port nets are now kept out of the repairs; in
-the ECO that has not run.
-
-The twenty-first pass (`runs/xattn_top_pass21.rst`) carries the grid fixes
-for the `drc` markers and the worst IR drop, and kept every repair buffer
-off the port nets. Routed, it left 90 router markers, and the flow's own
-report reads -58.8 ps, the worst paths being `out_ready` into the scan done
-flag and `qry_valid` into the query buffer's clock gates. The RTL change of
-`569b064` keeps both port inputs away from clock gate enables and from the
-scan done flag, with nothing changed at the ports, and the twenty-second
-pass (`runs/xattn_top_pass22.rst`, flow of `3476acc`, with BUFx2 clock
-pads for the IR drop) is the first to meet setup at global route (+2.9 ps,
-TNS 0). Routed, it left 72 router markers. Part of a sign-off run on it,
-without the ECO (`slack`, `clocks`, `electrical`, `ir`, `lvs`), reads:
-
-* `slack`: setup -200.8 ps at SS on 52 endpoints, all of them tile scan
-  outputs into the top's scan inputs, which sign-off times in func mode
-  while the flow had cut them (it no longer does, at `666c7db`); hold
-  -57.4 ps at FF on 555 endpoints, between clock branches.
-* `clocks`: port skew 56.8 ps against the 55.6 ps window (18 K/V write
-  data registers early), 61 clock pins over 60 ps at TT.
-* `electrical`: 881 pins over the slew limit at SS.
-* `ir`: 2.57% on VDD and 2.52% on VSS against 2.5% (eighteenth pass 5.74%
-  and 3.00%), worst at a stack of 16 clock branch repeaters.
-* `lvs`: 13 shorts.
-
-Flat timing at SS reads -184.1 ps setup and -36.1 ps hold, and the clock
-skew over both levels is 190.4 ps against 100 ps; the clock leaves spread
-much more on the detailed route than on the global route, which is the
-next cause to work on. Scan shift and the target checks pass on this
-database. `drc` has not run on the new grid: one run filled the disk and
-one was stopped for memory beside a route. The passes before these and
-their causes are in the run records `runs/xattn_top_pass*.rst`.
+The clock leaves spread more after the detailed route than at global
+route: on the twenty-second pass the branches to tiles and SRAMs came out
+20 to 28 ps earlier on the extraction and the configuration gates' 10 ps
+later, which the global route's balance cannot see. Together with the
+routed ECO (hold, slew and one more balance on the extraction) this is the
+next work. The passes before these and their causes are in the run
+records `runs/xattn_top_pass*.rst`.
 
 Figures name their run. The first pass ran the flow and RTL of `8063837`.
 The second pass ran the flow of `48a5f01` on the frozen RTL of `2733857`.
@@ -116,7 +101,10 @@ pass ran the flow of `b7dc8fe` from synthesis to GDS. The twenty-second ran
 the flow of `3476acc` (RTL of `569b064`) from synthesis to GDS, and its
 partial sign-off runs, flat timing, scan shift and target checks ran at
 `666c7db`. The twenty-third ran the flow of `666c7db` from synthesis to global
-route. The power figures come from
+route. The twenty-fourth ran the flow of `db0a7c5` from synthesis to GDS,
+and its partial sign-off runs, flat timing, scan shift and target checks
+ran with the sign-off configuration and scripts of `db0a7c5`; the `drc`
+run on the twenty-second pass's GDS ran at `f193392`. The power figures come from
 `make power` as committed in `56684e6`, and the top's hand-off views from
 `2a833aa`.
 
@@ -135,26 +123,26 @@ route. The power figures come from
 | tile utilization | 58% | 57.2% routed, die 149.3 x 100.7 um | sign-off, tile |
 | tile slew at FF | 0.32 ns | 0.295 ns worst | sign-off `electrical`, tile |
 | top placed timing at SS (ideal clocks, placed tile views) | WNS no worse than -55 ps | second pass -32.1 ps, TNS -157.5 ps; fourth pass -27.8 ps, fifth pass -44.0 ps; eighth pass -4.2 ps, TNS -24.7 ps | `runs/xattn_top_pass2.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
-| top timing, extracted (sign-off `slack`) | slack not negative | twenty-second pass (routed, no ECO): setup -200.8 ps at SS (52 endpoints, tile scan outputs into top scan inputs), hold -57.4 ps at FF (555); eighteenth pass (routed, no ECO): setup -166.6 ps at SS (114 endpoints), hold -31.9 ps at FF (457), shift setup met; its routed ECO (every net routed again): setup -320.9 ps at SS (271), hold -50.7 ps at FF (453); second pass: setup -259.5 ps at SS (2,814 endpoints), hold -73.9 ps at FF; first pass -492.6 ps | `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst` |
-| top timing after the tree | slack not negative | second pass -163.3 ps, hold -151.5 ps; fourth pass (designed tree) -192.1 ps, hold +9.2 ps; fifth pass -198.2 ps; eighth pass (row pipeline change) -13.3 ps, TNS -139.0 ps, hold +9.8 ps; ninth pass -35.2 ps (port inputs), hold +9.8 ps; fifteenth pass (bus chains) -79.5 ps, TNS -11.1 ns, hold +9.8 ps; sixteenth -100.1 ps (K/V port inputs), TNS -9.7 ns, hold +9.7 ps; nineteenth -78.8 ps, TNS -1.3 ns; eighteenth -48.7 ps, TNS -0.27 ns, hold +9.5 ps; twenty-second -17.4 ps, TNS -17.4 ps, hold +9.1 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
+| top timing, extracted (sign-off `slack`) | slack not negative | twenty-fourth pass (routed, no ECO): setup -54.2 ps at SS (65 endpoints), hold -54.6 ps at SS (26), -49.4 ps at FF (343); twenty-second pass (routed, no ECO): setup -200.8 ps at SS (52 endpoints, tile scan outputs into top scan inputs), hold -57.4 ps at FF (555); eighteenth pass (routed, no ECO): setup -166.6 ps at SS (114 endpoints), hold -31.9 ps at FF (457), shift setup met; its routed ECO (every net routed again): setup -320.9 ps at SS (271), hold -50.7 ps at FF (453); second pass: setup -259.5 ps at SS (2,814 endpoints), hold -73.9 ps at FF; first pass -492.6 ps | `runs/xattn_top_pass24.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst` |
+| top timing after the tree | slack not negative | second pass -163.3 ps, hold -151.5 ps; fourth pass (designed tree) -192.1 ps, hold +9.2 ps; fifth pass -198.2 ps; eighth pass (row pipeline change) -13.3 ps, TNS -139.0 ps, hold +9.8 ps; ninth pass -35.2 ps (port inputs), hold +9.8 ps; fifteenth pass (bus chains) -79.5 ps, TNS -11.1 ns, hold +9.8 ps; sixteenth -100.1 ps (K/V port inputs), TNS -9.7 ns, hold +9.7 ps; nineteenth -78.8 ps, TNS -1.3 ns; eighteenth -48.7 ps, TNS -0.27 ns, hold +9.5 ps; twenty-second -17.4 ps, TNS -17.4 ps, hold +9.1 ps; twenty-third (scan inputs timed) -417.5 ps on tile scan hops; twenty-fourth (stitch at the tile pins) -17.8 ps, TNS -17.8 ps, hold +8.0 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst`, `runs/xattn_top_pass23.rst`, `runs/xattn_top_pass24.rst` |
 | row register to tile row register (DR-14) | slack not negative | eighteenth pass routed, flat at SS: +225.1 ps. Bank read registers at the centre: flat at SS first pass -419.7 ps, second pass -199.3 ps; fourth pass -161.6 ps at global route. Group row registers (eighth pass): +43.1 ps at placement, SRAM to row register +117.6 ps; after the tree no longer among the worst paths (row register into tile 0 -5.3 ps); at global route tenth pass -144.6 ps, fifteenth pass (straight bus chains) +246.2 ps with SRAM to row register -131.6 ps; sixteenth (registers 150 um nearer the banks) +140.3 ps, SRAM to row register +40.6 ps; eighteenth +121.1 ps and +2.5 ps | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
 | tile request to queue register (DR-15) | slack not negative | flat at SS: eighteenth pass +138.4 ps; first pass -113.5 ps, second pass +68.2 ps; at global route third pass -51.5 ps, fourth pass -31.6 ps; sixteenth pass +1.7 ps; eighteenth +8.1 ps | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
-| clk_core skew over both levels | 100 ps | flat timing, twenty-second pass (routed, no ECO) 190.4 ps at SS; eighteenth pass 180.2 ps at SS (FF not measured, the session ran out of memory), after its routed ECO 196.1 ps at SS and 152.7 ps at FF; second pass 179.1 ps at SS, 160.0 ps at FF (first pass 520.5 and 352.7 ps); after the designed tree, placement estimate, every top leaf and tile flop within 41 ps at SS on the fifth pass and 57 ps on the ninth (subtrees split for slew), not yet flat-timed | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
+| clk_core skew over both levels | 100 ps | flat timing, twenty-fourth pass (routed, no ECO) 169.4 ps at SS and 140.0 ps at FF; twenty-second pass (routed, no ECO) 190.4 ps at SS and 153.7 ps at FF; eighteenth pass 180.2 ps at SS (FF not measured, the session ran out of memory), after its routed ECO 196.1 ps at SS and 152.7 ps at FF; second pass 179.1 ps at SS, 160.0 ps at FF (first pass 520.5 and 352.7 ps); after the designed tree, placement estimate, every top leaf and tile flop within 41 ps at SS on the fifth pass and 57 ps on the ninth (subtrees split for slew), not yet flat-timed | `runs/xattn_top_pass24.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
 | top global route overflow | 0 | first pass 829; second pass 570 beside tile 2; third pass 39; fourth pass 190, 175 of it one net over tile 2; fifth pass 19; eighth pass 353 before repair, around the SRAM pin edges and group 1's row registers; fifteenth pass 469 and sixteenth 493 before repair on the second route, 9 congestion markers after repair on the sixteenth; 0 on both routes of the eighteenth and nineteenth (20 congestion rounds) | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
-| top timing at global route | slack not negative | second pass -376.1 ps, third pass -210.3 ps, fourth pass -178.9 ps (TNS -139.7 ns against -244.2) after repair; ninth pass's tree with the slew repair before the route -188.2 ps, TNS -70.8 ns, and with clock nets on M5 to M7 (tenth) -174.2 ps, TNS -61.5 ns, DR-14 -144.6 ps; twelfth (balance on the route) -196.1 ps, TNS -24.1 ns; fifteenth (bus chains) -207.0 ps, TNS -35.4 ns, hold -120.0 ps; sixteenth -189.3 ps, TNS -14.2 ns, hold -141.0 ps; nineteenth -62.3 ps, TNS -0.28 ns, hold -53.8 ps; eighteenth -55.4 ps, TNS -0.11 ns, hold -36.0 ps; twenty-first (grid and port nets) -33.6 ps, TNS -0.10 ns, hold -31.9 ps; twenty-second (port inputs off the clock gates) +2.9 ps, TNS 0, hold -41.4 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst`, `runs/xattn_top_pass21.rst`, `runs/xattn_top_pass22.rst` |
-| top routed | no router violation | twenty-second pass 72 markers and twenty-first 90 after five router iterations; eighteenth pass 104 markers (17 shorts) after five router iterations, in the spine's centre, and 13 (M6 shorts over the SRAMs) after its routed ECO's eleven; second pass 263 markers after five router iterations (first pass 10,864 after one) | `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass21.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2.rst` |
+| top timing at global route | slack not negative | second pass -376.1 ps, third pass -210.3 ps, fourth pass -178.9 ps (TNS -139.7 ns against -244.2) after repair; ninth pass's tree with the slew repair before the route -188.2 ps, TNS -70.8 ns, and with clock nets on M5 to M7 (tenth) -174.2 ps, TNS -61.5 ns, DR-14 -144.6 ps; twelfth (balance on the route) -196.1 ps, TNS -24.1 ns; fifteenth (bus chains) -207.0 ps, TNS -35.4 ns, hold -120.0 ps; sixteenth -189.3 ps, TNS -14.2 ns, hold -141.0 ps; nineteenth -62.3 ps, TNS -0.28 ns, hold -53.8 ps; eighteenth -55.4 ps, TNS -0.11 ns, hold -36.0 ps; twenty-first (grid and port nets) -33.6 ps, TNS -0.10 ns, hold -31.9 ps; twenty-second (port inputs off the clock gates) +2.9 ps, TNS 0, hold -41.4 ps; twenty-third -173.0 ps on three tile scan hops; twenty-fourth -4.0 ps (one endpoint), TNS -4.0 ps, hold -36.3 ps, 0 overflow | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst`, `runs/xattn_top_pass21.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass23.rst`, `runs/xattn_top_pass24.rst` |
+| top routed | no router violation | twenty-fourth pass 91 markers, twenty-second 72 and twenty-first 90 after five router iterations; eighteenth pass 104 markers (17 shorts) after five router iterations, in the spine's centre, and 13 (M6 shorts over the SRAMs) after its routed ECO's eleven; second pass 263 markers after five router iterations (first pass 10,864 after one) | `runs/xattn_top_pass24.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass21.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2.rst` |
 | top whole sign-off | SIGNOFF PASS | eighteenth pass: 22 checks pass; `routing`, `slack`, `clocks`, `electrical`, `lvs`, `ir` and `drc` are open; `record` failed only on its stale pending row, now removed; second pass: 21 checks pass; `routing`, `ir`, `drc`, `clocks` and `record` fail, `lvs`, `slack` and `electrical` are open (`gatesim` failed on a stale pending row and passes alone) | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst` |
 | top cells | sign-off size limit 54,000 (36,000 planned) | second pass 58,007 synthesized cells, 53,509 buffers and ties aside; eighth pass 53,415 and 49,223 (Specification, Planned sizes) | synthesis statistics; sign-off `size` on the second pass |
-| top utilization | 52% | twenty-second pass 51.5% routed; eighteenth pass 51.5% routed; second pass 51.2% routed (first pass 58.2%) | `runs/xattn_top_pass18_signoff.rst`, `check-targets`, `runs/xattn_top_pass2_signoff.rst` |
+| top utilization | 52% | twenty-fourth pass 51.5% routed; twenty-second pass 51.5% routed; eighteenth pass 51.5% routed; second pass 51.2% routed (first pass 58.2%) | `runs/xattn_top_pass18_signoff.rst`, `check-targets`, `runs/xattn_top_pass2_signoff.rst` |
 | top aspect ratio | about 3.5:1 | first pass 3.42:1; second pass 3.0:1, a miss that the taller spine causes | Specification, Top outline; `doc/top_floorplan.rst` |
 | channels between tiles | at most 12 um | 11.88 um | `check-targets` |
-| SLVT share | at most 32% per level | tile 15.8%; top 9.9% (twenty-second pass, routed), 10.0% (eighteenth pass, routed), 13.4% (second pass) | `runs/xattn_top_pass18_signoff.rst`, `check-targets` |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.18% at its own workload, 0.33% at the bench's `random` run (25.7 mW), about 0.85% scaled to 66 mW; top at the workload's load, twenty-second pass (grid of `b7dc8fe`, routed, no ECO) 2.57% VDD and 2.52% VSS, worst at 16 stacked clock branch repeaters; eighteenth pass (grid of `8a7bce4`, routed) 5.74% VDD and 3.00% VSS, worst on the first row above the SRAMs, which the grid of `b7dc8fe` feeds; second pass's grid 3.29% at its own load, 5.83% at the workload's; grid of `8a7bce4` 1.56% VDD and 1.88% VSS on a scratch copy of the second pass | sign-off `ir`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/top_ir_mesh.rst`, `doc/integration.rst` |
+| SLVT share | at most 32% per level | tile 15.8%; top 10.1% (twenty-fourth pass, routed), 9.9% (twenty-second pass, routed), 10.0% (eighteenth pass, routed), 13.4% (second pass) | `runs/xattn_top_pass18_signoff.rst`, `check-targets` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.18% at its own workload, 0.33% at the bench's `random` run (25.7 mW), about 0.85% scaled to 66 mW; top at the workload's load, twenty-fourth pass (routed, no ECO) 2.77% VDD and 3.37% VSS, worst at the first repeaters of 23 clock branches packed beside one node; twenty-second pass (grid of `b7dc8fe`, routed, no ECO) 2.57% VDD and 2.52% VSS, worst at 16 stacked clock branch repeaters; eighteenth pass (grid of `8a7bce4`, routed) 5.74% VDD and 3.00% VSS, worst on the first row above the SRAMs, which the grid of `b7dc8fe` feeds; second pass's grid 3.29% at its own load, 5.83% at the workload's; grid of `8a7bce4` 1.56% VDD and 1.88% VSS on a scratch copy of the second pass | sign-off `ir`, `runs/xattn_top_pass24.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/top_ir_mesh.rst`, `doc/integration.rst` |
 | power in the sustained workload | (recorded) | top 1,185.6 mW at TT, 1,694 mA per rail, of which 16 tiles 1,056.8 mW and SRAMs 54 mW; one tile 64.2 mW; slow and fast in the record | `make power`, `runs/workload_power.rst` |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile M1-M6, pins on M6; top routed on M2-M7 with an M7-M9 grid | sign-off `routing` |
 | bench coverage | 90% lines and branches | tile passes; top 99.3% lines, 98.7% branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | tile passes; top 26 of 30 and 17 of 20 (100 and 109 caught by the bench's `arbitration` run) | sign-off `mutants`, `runs/top_mutants.rst` |
-| top scan shift | every chain shifts | twenty-second pass PASS, 17 chains, 6,338 cycles; eighteenth pass PASS, 17 chains, 6,338 cycles; second pass PASS, 6,340 cycles | `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `make top-scan-shift` |
+| top scan shift | every chain shifts | twenty-fourth pass PASS, 17 chains, 6,338 cycles; twenty-second pass PASS, 17 chains, 6,338 cycles; eighteenth pass PASS, 17 chains, 6,338 cycles; second pass PASS, 6,340 cycles | `runs/xattn_top_pass24.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `make top-scan-shift` |
 
 ## What is closed and what is open
 
@@ -204,10 +192,10 @@ Closed at this commit:
   pointers) are caught by the bench's `arbitration` run, which checks each
   head's first result beat to the cycle against a model of the
   specification's arbitration rules (`runs/top_mutants.rst`). CI runs in
-  three lanes and passed on clean clones of `58245ab` in 11.0 minutes and
-  of `8f44337` in 10.8 minutes, beside the twenty-second pass's sign-off
-  and the twenty-third pass's flow; the commits after `8f44337` change only
-  documents and run records. The top bench keeps its test steps
+  three lanes and passed on a clean clone of `db0a7c5` in 13.2 minutes,
+  beside the twenty-fourth pass's global route and a `drc` run; the
+  commits after `db0a7c5` change only documents and run records. The top
+  bench keeps its test steps
   as static methods of one class, which Verilator compiles once instead of
   inlining them into one coroutine, so it builds in 33 s instead of 769 s
   with `make topbench-build`'s flags, with the same output in every run.
@@ -252,36 +240,33 @@ Open:
 * The top is not signed off. Its latest whole sign-off run is the
   eighteenth pass's (`runs/xattn_top_pass18_signoff.rst`), which left
   `slack`, `clocks`, `electrical`, `lvs`, `ir`, `drc` and `routing` open.
-  On the twenty-second pass's routed database without the ECO
-  (`runs/xattn_top_pass22.rst`) the open items read:
-  * `slack`: setup -200.8 ps at SS on 52 endpoints, all tile scan outputs
-    into top scan inputs, which the flow now times (twenty-third pass,
-    not yet routed); hold -57.4 ps at FF on 555 endpoints between clock
-    branches.
-  * `clocks`: port skew 56.8 ps against 55.6 ps, 61 clock pins over 60 ps
-    at TT (the gated subtrees' leaves).
-  * `electrical`: 881 pins over the slew limit at SS.
-  * `lvs`: 13 shorts, where the router left 72 markers.
-  * `ir`: 2.57% on VDD and 2.52% on VSS against 2.5% (eighteenth pass
-    5.74% and 3.00%), worst among the 16 clock branch repeaters that sit
-    on one spot west of a distribution node (clock_branch_59 to 74), the
-    next cause to fix.
-  * `drc` and `routing` have not run on the new grid.
-* With scan inputs timed in the flow (twenty-third pass,
-  `runs/xattn_top_pass23.rst`), the tree stage reads -417.5 ps, all on
-  scan hops from tiles into the top, the worst over 1,109 ps of buffered
-  wire, and its global route -173.0 ps on three of them with every other
-  endpoint within 0.5 ps: the stitch joins each tile's chain to a flop far
-  from its pin. The
-  stitch is to start and end each tile's part of the chain at the flops
-  nearest its pins.
-* The clock leaves spread from 839.9 to 1,007.4 ps at SS on the routed
-  twenty-second pass, where its global route's branches lay between 878
-  and 949 ps, so flat skew over both levels is 190.4 ps at SS and
-  153.7 ps at FF against 100 ps. Branches rich in pads and gates are early
-  at FF and branches rich in wire late, so a balance at SS alone leaves FF
-  skew, and the detailed route adds to the wire. This is the cause to work
-  on next, together with the ECO below.
+  On the twenty-fourth pass's routed database without the ECO
+  (`runs/xattn_top_pass24.rst`) the open items read:
+  * `slack`: setup -54.2 ps at SS on 65 endpoints (a tile reset register
+    placed far from its tile, crossbar copies into queue 9); hold
+    -54.6 ps at SS on 26 endpoints and -49.4 ps at FF on 343.
+  * `electrical`: 781 pins over the slew limit at SS.
+  * `clocks`: 20 clock pins over 60 ps at TT (85.4 ps worst); port skew
+    passes.
+  * `lvs`: 14 shorts, where the router left 91 markers.
+  * `ir`: 2.77% on VDD and 3.37% on VSS against 2.5%, at the first
+    repeaters of the 23 clock branches that leave one distribution node
+    (x = 784 to 806 um, y = 143.1 to 144.2 um), which the stagger packed
+    into one strip of five rows: a regression from the twenty-second pass's
+    2.57% and 2.52%, to be fixed at its cause next.
+  * `drc` has not run on this pass's GDS; on the twenty-second pass's it
+    found 2 M6.S.2 markers where the router had left one of its own.
+  * `routing` has not ended on this pass (the router left 91 markers).
+* The clock leaves spread more after the detailed route than at global
+  route, so flat skew over both levels is 169.4 ps at SS and 140.0 ps at
+  FF against 100 ps on the twenty-fourth pass (top leaves 818.6 to
+  1,018.1 ps at SS). On the twenty-second pass the branches to tiles and
+  SRAMs came out 20 to 28 ps earlier on the extraction than on the global
+  route and the configuration gates 10 ps later; the estimate's handling
+  of the clock's double-width rule is a suspect that has not been checked.
+  Branches rich in pads are early at FF, so a balance at SS alone leaves
+  FF skew. This is the cause to work on next, together with the ECO
+  below.
 * The routed ECO's repair closes setup and hold on its own estimate, but
   the new route that follows it moves the clock and the repaired nets: on
   the eighteenth pass it read setup -320.9 ps at SS and hold -50.7 ps at
