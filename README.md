@@ -214,6 +214,11 @@ Closed at this commit:
   setup and hold repair on the routed database with the port nets kept
   out, then every net routed again from one global route (13 router
   markers on the eighteenth pass; its timing, see Open).
+* The scan stitch joins each tile's part of its chain at the top flops
+  nearest the tile's pins, with the repeaters that placement had laid
+  from the tile toward the scan port removed: no scan hop fails after the
+  tree, at global route or in sign-off's `slack` on the twenty-fourth pass,
+  and its scan shift passes (`runs/xattn_top_pass24.rst`).
 * The shift procedure holds both resets inactive, which the SDC states by
   case analysis; sign-off's `crossings` passes with it.
 * The top's Liberty views leave the clock ports' driving cell out
