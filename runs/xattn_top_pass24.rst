@@ -172,10 +172,12 @@ reset of tile 0, whose register ``tile_rst_n_q[0]`` was placed at the
 north-east register tap and reaches the south-west tile through nine
 buffers (837 ps); the other four named paths are the arbiter's
 ``took_row`` copy into the popped-plan copies of queues 8 and 9
-(-40.0 ps), as on the global route's list. Hold. The worst endpoints are
-each chain's first flop behind its ``scan_in`` port, which the stitch now
-joins directly instead of through the repeaters toward the tile; 343
-endpoints miss at FF against 555 on the twenty-second pass. Both are left
+(-40.0 ps), as on the global route's list. Hold. The worst endpoints at
+SS and FF are the first flops of chains 5 and 4 behind their ``scan_in``
+ports (-54.6 and -46.1 ps at SS), which the stitch now joins directly
+instead of through the repeaters toward the tile, then query input
+registers behind ``qry_data`` (-40.6 ps); 343 endpoints miss at FF
+against 555 on the twenty-second pass. Both are left
 to the routed ECO, which has not run on this pass.
 
 Own checks

@@ -43,7 +43,8 @@ Part of a sign-off run on it, without the ECO, reads:
   arbiter's `took_row` copy into queue 9's copies (-40.0 ps); no scan hop
   fails. Hold -54.6 ps at SS
   on 26 endpoints and -49.4 ps at FF on 343 (twenty-second pass 555), the
-  worst from `scan_in[5]` into its chain's first flop.
+  worst from `scan_in[5]` and `scan_in[4]` into their chains' first flops
+  and from `qry_data` into the query buffer.
 * `electrical`: 781 pins over the slew limit at SS (twenty-second pass
   881, mostly on the crossbar's select nets).
 * `clocks`: port skew within the 55.6 ps window at every corner
