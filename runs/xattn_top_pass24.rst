@@ -144,8 +144,9 @@ flat timing run, and ``drc`` was not run again on this pass for time.
    OPEN  lvs          6 of 7 items passed, 1328 s
      fail shorts: 14 shorts: VDD to _23837_ to _46737_, _24036_ to net82133, ...
 
-The ``routing`` check of the second run had not ended when this record
-was written, and its result is not recorded here.
+The ``routing`` check of the second run, which reads the routed layout
+back strip by strip, had written 46 strip reports after about 65 minutes
+and was stopped unfinished to land this record, so it has no result.
 
 Clocks. The port skew, which missed its window by 1.2 ps on the
 twenty-second pass, passes at every corner, and the clock pins over the TT

@@ -59,8 +59,8 @@ Part of a sign-off run on it, without the ECO, reads:
   beside the node (23 of them and two other `BUFx16f` within 22 x
   1.4 um), which is the new worst spot. They are to be spread across
   rows, or the branches leaving a node to share their first stages.
-* `routing` had not ended when this was written, and `drc` did not run
-  on this pass.
+* `routing` was stopped unfinished after about 65 minutes, and `drc`
+  did not run on this pass.
 
 Flat timing at SS reads -40.0 ps setup and -65.9 ps hold, and the clock
 skew over both levels is 169.4 ps for setup against 100 ps (twenty-second
@@ -263,7 +263,8 @@ Open:
     2.57% and 2.52%, to be fixed at its cause next.
   * `drc` has not run on this pass's GDS; on the twenty-second pass's it
     found 2 M6.S.2 markers where the router had left one of its own.
-  * `routing` has not ended on this pass (the router left 91 markers).
+  * `routing` was stopped unfinished on this pass (the router left 91
+    markers).
 * The clock leaves spread more after the detailed route than at global
   route, so flat skew over both levels is 169.4 ps at SS and 140.0 ps at
   FF against 100 ps on the twenty-fourth pass (top leaves 818.6 to
