@@ -79,11 +79,14 @@ module xattn_top
     .sync_out (apb_running)
   );
 
-  // The tiles and the row path take a registered copy to cut the reset fanout.
-  always_ff @(posedge clk_core) begin
-    path_rst_n_q <= core_rst_n;
-    tile_rst_n_q <= {HEADS{core_rst_n}};
-  end
+  // The row path and each tile take a registered copy to cut the reset
+  // fanout. Each copy is an instance of its own, because synthesis merged
+  // plain copies into one register that drove all sixteen tiles.
+  top_replica #(.WIDTH(1)) u_path_reset (
+    .clk_core (clk_core),
+    .d        (core_rst_n),
+    .q        (path_rst_n_q)
+  );
 
   // APB, PCLK HALF
   logic                 request;
@@ -305,6 +308,12 @@ module xattn_top
     logic [3:0] chain_out;
 
     assign chain_in = {chain_out[2:0], scan_in[h]};
+
+    top_replica #(.WIDTH(1)) u_tile_reset (
+      .clk_core (clk_core),
+      .d        (core_rst_n),
+      .q        (tile_rst_n_q[h])
+    );
 
     xattn_tile u_tile (
       .clk_core  (clk_core),

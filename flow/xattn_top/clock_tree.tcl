@@ -249,6 +249,12 @@ proc nearest_node {x y} {
 # The branches of one node are staggered in turn over nine positions 4 um
 # apart, so that at most every ninth branch of a node places its repeaters
 # at the same points.
+# Each group of five branches also runs its horizontal wire on its own line,
+# 2.16 um (eight rows) apart, alternately above and below the node. On the
+# twenty-fourth pass the stagger alone left the first repeaters of 23
+# branches that left one node westward in five rows within 22 um, and that
+# strip was the block's worst IR drop (3.37% on VSS).
+set ::clock_line_pitch [expr {2.16 * $dbu}]
 set chains {}
 set index 0
 set node_branches [dict create]
@@ -260,8 +266,12 @@ foreach branch $branches {
     set y [expr {$y > $centre_y ? $y - 2000 : $y + 2000}]
   }
   dict incr node_branches [$node_net getName]
-  set turn [expr {([dict get $node_branches [$node_net getName]] - 1) % 9}]
-  set net [clock_path clock_branch_$index $node_net $node_x $node_y $x $y start [expr {4.0 * ($turn - 4)}]]
+  set order [expr {[dict get $node_branches [$node_net getName]] - 1}]
+  set turn [expr {$order % 9}]
+  set level [expr {$order / 5}]
+  set line [expr {($level + 1) / 2 * ($level % 2 ? 1 : -1)}]
+  set line_y [expr {$node_y + $line * $::clock_line_pitch}]
+  set net [clock_path clock_branch_$index $node_net $node_x $line_y $x $y start [expr {4.0 * ($turn - 4)}]]
 
   # A tile's chain ends in a repeater at the pin. On the tenth pass the wire
   # of up to 120 um from the node into the pin read 90 ps and 299 ps of slew
