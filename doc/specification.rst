@@ -611,7 +611,11 @@ other flops have a synchronous reset, because ASAP7's scan flops have no
 asynchronous reset. Each reset reaches the other domain only through a
 two-flop synchronizer, both edges, so neither changes the other domain's
 outputs between its clock edges. The row path and each tile get a registered
-copy of the core reset, one edge behind the rest of the core.
+copy of the core reset, one edge behind the rest of the core. Each copy is a
+replica instance, which synthesis cannot merge with its twins, so that each
+can be placed near its tile. Merged, one register drove all sixteen tiles
+and the row path, and on the twenty-fourth pass its path to tile 0 missed
+setup by 54.2 ps at SS.
 
 ``rst_core_n`` alone clears all ``clk_core`` logic: head states, the rows
 held, both framing states and error bits, HEAD_CONFIG, ``irq``, the arbiter,
@@ -932,7 +936,10 @@ The difference from the estimates lies in these units:
   top and where its timing repair allows in the tile.
 * Replicated registers cut fanout: 74 copy registers in the tile (583 cells)
   and 80 replicas in the top (272 cells). The 21 and 31 clock gates count
-  little.
+  little. In the RTL counted here synthesis merged the seventeen registered
+  copies of the core reset (one for the row path, one for each tile) into one
+  register. They are replicas of their own since the twenty-fifth pass
+  (Resets), which adds 16 flops to the top.
 * Scan does not change the count. The floorplan step swaps each of the tile's
   5,641 flops for a scan flop, which adds area (7,371 to 7,782 um2) and not
   cells.

@@ -55,7 +55,12 @@ foreach iterm $free_registers {
   dict lappend clusters "${half}_$column" $iterm
 }
 
-# A cluster of fewer than 32 registers joins the nearest larger one.
+# A cluster of fewer than 32 registers joins the nearest larger one, unless
+# that one's centre lies more than 60 um away, in which case the cluster keeps
+# a tap of its own. On the twenty-fourth pass the crossbar's valid register
+# for tile 3, alone in its column, joined the tap 170 um east of it and was
+# clocked 70 ps after the rest of that tap, the latest top register in the
+# flat timing run.
 proc cluster_centre {sinks} {
   set sum_x 0
   set sum_y 0
@@ -79,6 +84,7 @@ dict for {name sinks} $clusters {
       set best_distance $distance
     }
   }
+  if {$best_distance > 60 * $dbu} continue
   dict lappend clusters $best {*}$sinks
   dict unset clusters $name
 }

@@ -19,6 +19,23 @@ report_tns -digits 1 >> $before_report
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 >> $before_report
 
+# SLEW REPAIR ON THE ROUTE
+# The stage before repairs slew on the placement estimate only, and the
+# routed detours left 781 pins over the limit at SS on the twenty-fourth
+# pass, most on the bank outputs into the crossbar. On that pass's database
+# this repair took 690 pins on the route to 2, in 22 min, and the full route
+# after it read -34.9 ps against -57.2 ps.
+source $::env(COMMON_FLOW)/port_nets.tcl
+keep_port_nets 1
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+set_case_analysis 0 [get_ports test_mode]
+keep_port_nets 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+
 # SETUP REPAIR
 # The setup repair keeps every buffer. With buffer removal, the first try
 # took out 333 repeaters of the long group-bus nets and ended at -801.6 ps
@@ -28,6 +45,32 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 -skip_b
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+
+# SECOND REPAIR ON A FULL ROUTE
+# The incremental route fits the repaired nets into the room that is left,
+# and its estimate was optimistic. The twenty-fourth pass read -4.0 ps here,
+# a full route of the same database -57.2 ps (SRAM write data and the
+# arbiter's valid and copy registers), and the extraction after the
+# detailed route -54.2 ps. So the design is routed again in full, and the
+# repair runs once more on that route.
+set report_file [open $before_report a]
+puts $report_file "\nafter the first repair, incremental route"
+close $report_file
+report_worst_slack -max -digits 1 >> $before_report
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_second.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+set report_file [open $before_report a]
+puts $report_file "\nfull route after the first repair"
+close $report_file
+report_worst_slack -max -digits 1 >> $before_report
+report_tns -digits 1 >> $before_report
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 >> $before_report
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 -skip_buffer_removal -skip_gate_cloning -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_second_repair.rpt
 estimate_parasitics -global_routing
 
 # The kit has no antenna rules, so no antenna repair runs here.
