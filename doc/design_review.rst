@@ -166,7 +166,10 @@ README.
        reads 2.57% and 2.52%, at stacked clock branch repeaters, and the
        twenty-fourth 2.77% and 3.37%, at the first repeaters of the
        branches that leave one distribution node (runs/xattn_top_pass22.rst,
-       runs/xattn_top_pass24.rst)
+       runs/xattn_top_pass24.rst). The twenty-fifth pass runs a node's
+       branches on lines eight rows apart, which leaves 7 strong clock
+       repeaters within 22 x 2 um instead of 20; ``ir`` has not read it yet
+       (runs/xattn_top_pass25.rst)
 
    * - DR-14
      - The request window has no spare cycle, and the farthest bus wire is
@@ -211,7 +214,12 @@ README.
        and flat-timed, the twenty-fourth pass reads 169.4 ps of skew at SS
        and 140.0 ps at FF, the leaves spreading more after the detailed
        route than at global route, and the request path +90.5 ps at SS
-       (runs/xattn_top_pass24.rst)
+       (runs/xattn_top_pass24.rst). Its latest top register was clocked
+       through a tap 170 um away. The twenty-sixth pass gives such
+       registers taps of their own, and after the tree its top registers
+       lie within 781.5 to 878.4 ps by the placement estimate, against up
+       to 1,097.5 ps on the twenty-fifth; its clock branches still move by
+       up to 85 ps between two global routes (runs/xattn_top_pass25.rst)
 
    * - DR-16
      - After a reset or K/V clear, a framing rule that drops beats up to the

@@ -81,3 +81,7 @@ xattn_top_pass24_groute,global route,-4.0,-4.0,-36.3,0,,,"one endpoint (out_read
 xattn_top_pass24_route,final,-54.2,-1109.5,-44.8,,91,,"make top-gds TOP_VARIANT=p24, 12 threads: five router passes to 91 markers (16 shorts) in 1 h 23 min, 32.1 GB; final report on the flow's extraction: tile 0's reset register placed far from its tile, the arbiter's took_row copy into queue 9"
 xattn_top_pass24_signoff,partial sign-off,-54.2,-954.7,-54.6,,,,"signoff --only slack,clocks,electrical,ir and --only lvs,routing with the configuration of db0a7c5 on the routed database without ECO: hold -49.4 ps at FF over 343 endpoints, 781 slew pins at SS, port skew passes, 20 clock pins over 60 ps at TT, ir 3.37% VSS and 2.77% VDD at a node's packed branch repeaters, lvs 14 shorts; flat SS -40.0 ps, skew 169.4 ps; FF hold -60.7 ps, skew 140.0 ps; scan shift and target checks pass"
 xattn_top_pass22_drc,drc,,,,,,,"signoff --only drc at f193392 on the twenty-second pass's GDS (grid of b7dc8fe), 1,101 of 5,504 windows, 5,819 s: 2 M6.S.2 markers where the router left one; no V6 spacing or M5.W.3 marker"
+xattn_top_pass25_cts,clock tree,-10.9,-14.6,8.5,,,,"flow of 51c86db from synthesis (reset copies as replicas, clock branches on separate lines), 12 threads; strong clock repeaters within 22 x 2 um 7 against 20; reset copies of the end tiles on taps 300 um away, top registers 781.5 to 1,097.5 ps by the placement estimate"
+xattn_top_pass25_groute,global route,0.1,0.0,-57.9,0,,,"global route stage of 6ba0474: slew repair on the route (510 pins, 713 buffers), setup repair, full route (-52.7 ps, TNS -2.19 ns), second setup repair (121 endpoints); branches 917 to 957 ps; 14.51% of tracks; its detailed route was stopped in the first iteration to route the twenty-sixth pass"
+xattn_top_pass26_cts,clock tree,-8.8,-23.4,8.5,,,,"tree of 6ba0474 on the twenty-fifth pass's placement (small register clusters keep their own taps: 16 taps against 8), by ORFS targets; top registers 781.5 to 878.4 ps by the placement estimate, widest tap spread 30.8 ps"
+xattn_top_pass26_groute,global route,0.5,0.0,-27.0,0,,,"global route stage of 6ba0474 by ORFS run: slew repair 532 pins and 769 buffers, full route after the first repair -25.8 ps (TNS -85.1 ps), second repair 10 endpoints; branches 917 to 997 ps on the second session's route, where two H-tree segments read 24 and 27 ps slower than on the first; 14.51% of tracks"

@@ -71,13 +71,38 @@ target checks pass on this database. On the twenty-second pass's GDS,
 where the router had left one of its own: the grid's V6 and M5.W.3
 markers are gone.
 
-The clock leaves spread more after the detailed route than at global
-route: on the twenty-second pass the branches to tiles and SRAMs came out
-20 to 28 ps earlier on the extraction and the configuration gates' 10 ps
-later, which the global route's balance cannot see. Together with the
-routed ECO (hold, slew and one more balance on the extraction) this is the
-next work. The passes before these and their causes are in the run
-records `runs/xattn_top_pass*.rst`.
+The twenty-fifth and twenty-sixth passes (`runs/xattn_top_pass25.rst`)
+fix four causes read on the twenty-fourth pass's databases. The seventeen
+reset copies, which synthesis had merged into one register, are replica
+instances (RTL of `51c86db`). The clock branches of a node run on lines
+eight rows apart, so their first repeaters no longer pack into five rows
+(20 strong clock repeaters within 22 x 2 um before, 7 now). The global
+route stage repairs slew on the route and, after its setup repair, routes
+the design again in full and repairs setup once more: on the twenty-fourth
+pass the stage's incremental route read -4.0 ps where a full route read
+-57.2 ps and the extraction -54.2 ps. And a small register cluster keeps
+a tap of its own instead of joining one up to 300 um away, which had
+clocked single registers up to 240 ps after their taps. The twenty-sixth
+pass (tree and global route of `6ba0474` on the twenty-fifth pass's
+placement) reads +0.5 ps of setup and -27.0 ps of hold at FF at global
+route with 0 overflow, against -4.0 ps and -36.3 ps on the twenty-fourth,
+and its top registers lie within 781.5 to 878.4 ps after the tree.
+The twenty-fifth pass's detailed route was stopped to route the
+twenty-sixth.
+The twenty-sixth pass's detailed route had not ended at this commit, so
+no routed figure of it is given here.
+
+The clock branches still move between routes. On the twenty-sixth pass
+two H-tree segments read 24 and 27 ps slower on the second global route
+than on the first, on which the balance was made, because the route stage
+clears the distribution's double-width rule and lets each route choose
+its layers anew; the branches then spread over 80 ps. The double-width
+rule is not the cause of the shift after the detailed route, which the
+twenty-second pass showed: the estimate's resistance is within 6% of the
+extraction on the distribution's nets. Fixing the distribution's route
+ahead of the rest, and the routed ECO (hold and one more balance on the
+extraction), are the next work. The passes before these and their causes
+are in the run records `runs/xattn_top_pass*.rst`.
 
 Figures name their run. The first pass ran the flow and RTL of `8063837`.
 The second pass ran the flow of `48a5f01` on the frozen RTL of `2733857`.
@@ -105,7 +130,12 @@ partial sign-off runs, flat timing, scan shift and target checks ran at
 route. The twenty-fourth ran the flow of `db0a7c5` from synthesis to GDS,
 and its partial sign-off runs, flat timing, scan shift and target checks
 ran with the sign-off configuration and scripts of `db0a7c5`; the `drc`
-run on the twenty-second pass's GDS ran at `f193392`. The power figures come from
+run on the twenty-second pass's GDS ran at `f193392`. The twenty-fifth
+ran the flow of `51c86db` from synthesis to global route, with the global
+route script of `6ba0474`. The twenty-sixth ran the tree, global route,
+detailed route, final stage and GDS of `6ba0474` on the twenty-fifth
+pass's placement through ORFS's own targets (the calls that the make
+recipes use), and its own checks ran at `6ba0474`. The power figures come from
 `make power` as committed in `56684e6`, and the top's hand-off views from
 `2a833aa`.
 
@@ -153,7 +183,7 @@ Closed at this commit:
   (`make model`), bit-exact model and vector generators.
 * Full RTL of both levels, the tile bench (8 runs, also at 32 lanes) and the
   top bench (12 runs), all passing, also from random initial register values.
-* RTL freeze (`runs/rtl_freeze.rst`) at `2733857`, broken twice since.
+* RTL freeze (`runs/rtl_freeze.rst`) at `2733857`, broken three times since.
   First for the row pipeline (`65e6b79`, and `5e73240` for Icarus's sake),
   with the run record `runs/xattn_top_row_pipeline.rst` as the reason: the
   change was reviewed against the requirements and the specification
@@ -165,6 +195,11 @@ Closed at this commit:
   at the ports in any cycle, so the architecture and the review table stand;
   bench, coverage and mutants pass with the same figures and survivors,
   and the twenty-second pass meets setup at global route.
+  Then at `51c86db`, with the twenty-fourth pass's sign-off as the reason
+  (`runs/xattn_top_pass25.rst`): the seventeen registered copies of the
+  core reset, which synthesis had merged into one register driving every
+  tile, are `top_replica` instances. Every port and register keeps its
+  cycle, and CI (lock, design, bench, coverage and mutants) passed on it.
 * The tile: routed to GDS with LEF and Liberty written one corner a session,
   whole sign-off SIGNOFF PASS, scan shift simulation and four-state reset
   check pass.
@@ -250,7 +285,9 @@ Open:
   On the twenty-fourth pass's routed database without the ECO
   (`runs/xattn_top_pass24.rst`) the open items read:
   * `slack`: setup -54.2 ps at SS on 65 endpoints (a tile reset register
-    placed far from its tile, crossbar copies into queue 9); hold
+    placed far from its tile, which synthesis had merged with its
+    sixteen twins and is now one replica per tile, crossbar copies into
+    queue 9); hold
     -54.6 ps at SS on 26 endpoints and -49.4 ps at FF on 343.
   * `electrical`: 781 pins over the slew limit at SS.
   * `clocks`: 20 clock pins over 60 ps at TT (85.4 ps worst); port skew
@@ -260,7 +297,9 @@ Open:
     repeaters of the 23 clock branches that leave one distribution node
     (x = 784 to 806 um, y = 143.1 to 144.2 um), which the stagger packed
     into one strip of five rows: a regression from the twenty-second pass's
-    2.57% and 2.52%, to be fixed at its cause next.
+    2.57% and 2.52%. The twenty-fifth pass runs the branches on separate
+    lines (7 strong repeaters within 22 x 2 um instead of 20); `ir` has
+    not read a pass with it yet.
   * `drc` has not run on this pass's GDS; on the twenty-second pass's it
     found 2 M6.S.2 markers where the router had left one of its own.
   * `routing` was stopped unfinished on this pass (the router left 91
@@ -270,11 +309,16 @@ Open:
   FF against 100 ps on the twenty-fourth pass (top leaves 818.6 to
   1,018.1 ps at SS). On the twenty-second pass the branches to tiles and
   SRAMs came out 20 to 28 ps earlier on the extraction than on the global
-  route and the configuration gates 10 ps later; the estimate's handling
-  of the clock's double-width rule is a suspect that has not been checked.
-  Branches rich in pads are early at FF, so a balance at SS alone leaves
-  FF skew. This is the cause to work on next, together with the ECO
-  below.
+  route and the configuration gates 10 ps later. The double-width rule is
+  cleared before routing, and the estimate's resistance on the
+  distribution's nets is within 6% of the extraction's, so it is not the
+  cause; the global routes themselves differ, two H-tree segments reading
+  24 and 27 ps slower on the twenty-sixth pass's second route than on the
+  first (`runs/xattn_top_pass25.rst`). Branches rich in pads are early at
+  FF, so a balance at SS alone leaves FF skew. The twenty-fourth pass's
+  latest top register was clocked through a tap 170 um away, which the
+  twenty-sixth pass no longer allows. This is the cause to work on next,
+  together with the ECO below.
 * The routed ECO's repair closes setup and hold on its own estimate, but
   the new route that follows it moves the clock and the repaired nets: on
   the eighteenth pass it read setup -320.9 ps at SS and hold -50.7 ps at
