@@ -206,3 +206,22 @@ The twenty-fifth pass's detailed route was stopped in its first router
 iteration (80% done, 27,344 markers) so that the twenty-sixth pass, which
 carries every fix of the twenty-fifth and the far taps' as well, could be
 routed in this session.
+
+Detailed route of the twenty-sixth pass
+---------------------------------------
+
+``do-5_2_route`` with ``DETAILED_ROUTE_END_ITERATION=4`` on 12 threads took
+1 h 56 min (32.4 GB), beside a CI run and scratch sessions for part of it,
+and left 43,088, 10,583, 8,560, 650 and 159 markers after its five
+iterations (twenty-fourth pass 91):
+
+::
+
+  Viol/Layer          M2     M3     M5     M6
+  EOL                  4      1      0      6
+  Metal Spacing        1     10     41     41
+  Short                9      1      2      8
+  eolKeepOut          24      3      2      6
+
+Metal spacing on M5 and M6 rose from 37 to 82 markers. Where they lie has
+not been read.

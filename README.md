@@ -89,8 +89,9 @@ route with 0 overflow, against -4.0 ps and -36.3 ps on the twenty-fourth,
 and its top registers lie within 781.5 to 878.4 ps after the tree.
 The twenty-fifth pass's detailed route was stopped to route the
 twenty-sixth.
-The twenty-sixth pass's detailed route had not ended at this commit, so
-no routed figure of it is given here.
+Routed, the twenty-sixth pass left 159 router markers (20 shorts; the
+twenty-fourth left 91), 82 of them metal spacing on M5 and M6. Its final
+stage, sign-off and own checks had not run at this commit.
 
 The clock branches still move between routes. On the twenty-sixth pass
 two H-tree segments read 24 and 27 ps slower on the second global route
