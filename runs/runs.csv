@@ -86,3 +86,4 @@ xattn_top_pass25_groute,global route,0.1,0.0,-57.9,0,,,"global route stage of 6b
 xattn_top_pass26_cts,clock tree,-8.8,-23.4,8.5,,,,"tree of 6ba0474 on the twenty-fifth pass's placement (small register clusters keep their own taps: 16 taps against 8), by ORFS targets; top registers 781.5 to 878.4 ps by the placement estimate, widest tap spread 30.8 ps"
 xattn_top_pass26_groute,global route,0.5,0.0,-27.0,0,,,"global route stage of 6ba0474 by ORFS run: slew repair 532 pins and 769 buffers, full route after the first repair -25.8 ps (TNS -85.1 ps), second repair 10 endpoints; branches 917 to 997 ps on the second session's route, where two H-tree segments read 24 and 27 ps slower than on the first; 14.51% of tracks"
 xattn_top_pass26_route,detailed route,,,,,159,,"do-5_2_route on 12 threads: 43,088, 10,583, 8,560, 650 and 159 markers in 1 h 56 min, 32.4 GB; 20 shorts, 82 metal spacing markers on M5 and M6"
+xattn_top_pass26_checks,own checks,-9.7,,-93.4,,,,"at 6ba0474 on the routed database without ECO: flat SS setup -9.7 ps (41), hold -93.4 ps (38), skew 162.2 ps (setup) and -251.9 ps (hold), DR-14 +201.0 ps, DR-15 +110.4 ps; scan shift PASS (17 chains, 6,339 cycles); check-targets PASS (51.5%, SLVT 10.1%); stock IR 6.05% VDD"

@@ -223,5 +223,41 @@ iterations (twenty-fourth pass 91):
   Short                9      1      2      8
   eolKeepOut          24      3      2      6
 
-Metal spacing on M5 and M6 rose from 37 to 82 markers. Where they lie has
-not been read.
+Metal spacing on M5 and M6 rose from 37 to 82 markers. 56 of them lie
+within x = 540 to 560 um, y = 180 to 240 um, at bank 1's V macro pin edge,
+between the supply straps and the macro's read data nets or the nets of
+new repair buffers (``net82041``, ``net82002``), where the eighteenth
+pass's markers lay too. Whether the slew repair on the route put its
+buffers into that pin-access strip has not been checked.
+
+Own checks on the twenty-sixth pass's routed database
+-----------------------------------------------------
+
+Run at ``6ba0474`` on ``6_final.*`` of the flow's final stage, without the
+routed ECO:
+
+* ``make flat-timing-ss``: setup -9.7 ps on 41 endpoints (twenty-fourth
+  pass -40.0 ps on 64), hold -93.4 ps on 38 (-65.9 ps on 37), clock skew
+  over both levels 162.2 ps for setup and -251.9 ps for hold against
+  100 ps (169.4 and -289.6 ps), tile flops 836.9 to 950.7 ps, top flops
+  767.5 to 1,010.8 ps, DR-14 +201.0 ps, DR-15 +110.4 ps, 869 s and
+  15.4 GB.
+* ``make top-scan-shift``: PASS, 17 chains, 6,339 cycles (one more than
+  before, from the reset copies).
+* ``make check-targets``: PASS, utilization 51.5%, channels 11.88 um,
+  SLVT 10.1%.
+* The stock IR analysis of the flow's final stage, with its own power
+  (0.21 W, not the sustained workload that sign-off's ``ir`` uses), reads
+  6.05% on VDD against 6.48% on the twenty-fourth pass and 6.13% on the
+  twenty-second. It ranked those two passes as sign-off's ``ir`` did
+  (2.77% against 2.57% on VDD), so the clock lines are likely to have
+  helped, but this is not a sign-off figure.
+
+Not run
+-------
+
+* Sign-off (``slack``, ``clocks``, ``electrical``, ``ir``, ``lvs``,
+  ``routing``, ``drc``) on the twenty-sixth pass, flat timing at FF, the
+  flow's own final timing report (still running at this record), and the
+  routed ECO.
+* The twenty-fifth pass's detailed route (stopped).

@@ -90,8 +90,14 @@ and its top registers lie within 781.5 to 878.4 ps after the tree.
 The twenty-fifth pass's detailed route was stopped to route the
 twenty-sixth.
 Routed, the twenty-sixth pass left 159 router markers (20 shorts; the
-twenty-fourth left 91), 82 of them metal spacing on M5 and M6. Its final
-stage, sign-off and own checks had not run at this commit.
+twenty-fourth left 91), 82 of them metal spacing on M5 and M6, most at
+bank 1's V macro pin edge. Without the ECO, flat timing at SS reads
+setup -9.7 ps on 41 endpoints (twenty-fourth pass -40.0 ps), hold
+-93.4 ps on 38, and clock skew over both levels 162.2 ps against 100 ps
+(169.4 ps), with top flops at 767.5 to 1,010.8 ps; scan shift (17 chains,
+6,339 cycles) and the target checks pass. The flow's stock IR analysis
+(its own 0.21 W, not the workload) reads 6.05% on VDD against 6.48% on the
+twenty-fourth pass. Sign-off has not run on this pass.
 
 The clock branches still move between routes. On the twenty-sixth pass
 two H-tree segments read 24 and 27 ps slower on the second global route
