@@ -191,8 +191,9 @@ README.
        global route (runs/xattn_top_pass2_signoff.rst,
        runs/xattn_top_pass4.rst, runs/xattn_top_row_pipeline.rst,
        runs/xattn_top_pass8.rst). Routed and flat-timed at SS, the
-       eighteenth pass reads +225.1 ps and the twenty-fourth +218.3 ps
-       (runs/xattn_top_pass18_signoff.rst, runs/xattn_top_pass24.rst)
+       eighteenth pass reads +225.1 ps, the twenty-fourth +218.3 ps and
+       the twenty-sixth +201.0 ps (runs/xattn_top_pass18_signoff.rst,
+       runs/xattn_top_pass24.rst, runs/xattn_top_pass25.rst)
 
    * - DR-15
      - A clock trunk from the south edge along the spine leaves about 490 ps
@@ -219,7 +220,9 @@ README.
        registers taps of their own, and after the tree its top registers
        lie within 781.5 to 878.4 ps by the placement estimate, against up
        to 1,097.5 ps on the twenty-fifth; its clock branches still move by
-       up to 85 ps between two global routes (runs/xattn_top_pass25.rst)
+       up to 85 ps between two global routes. Routed and flat-timed at SS
+       it reads 162.2 ps of skew, top flops 767.5 to 1,010.8 ps, and the
+       request path +110.4 ps (runs/xattn_top_pass25.rst)
 
    * - DR-16
      - After a reset or K/V clear, a framing rule that drops beats up to the

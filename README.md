@@ -162,25 +162,25 @@ recipes use), and its own checks ran at `6ba0474`. The power figures come from
 | tile slew at FF | 0.32 ns | 0.295 ns worst | sign-off `electrical`, tile |
 | top placed timing at SS (ideal clocks, placed tile views) | WNS no worse than -55 ps | second pass -32.1 ps, TNS -157.5 ps; fourth pass -27.8 ps, fifth pass -44.0 ps; eighth pass -4.2 ps, TNS -24.7 ps | `runs/xattn_top_pass2.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
 | top timing, extracted (sign-off `slack`) | slack not negative | twenty-fourth pass (routed, no ECO): setup -54.2 ps at SS (65 endpoints), hold -54.6 ps at SS (26), -49.4 ps at FF (343); twenty-second pass (routed, no ECO): setup -200.8 ps at SS (52 endpoints, tile scan outputs into top scan inputs), hold -57.4 ps at FF (555); eighteenth pass (routed, no ECO): setup -166.6 ps at SS (114 endpoints), hold -31.9 ps at FF (457), shift setup met; its routed ECO (every net routed again): setup -320.9 ps at SS (271), hold -50.7 ps at FF (453); second pass: setup -259.5 ps at SS (2,814 endpoints), hold -73.9 ps at FF; first pass -492.6 ps | `runs/xattn_top_pass24.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst` |
-| top timing after the tree | slack not negative | second pass -163.3 ps, hold -151.5 ps; fourth pass (designed tree) -192.1 ps, hold +9.2 ps; fifth pass -198.2 ps; eighth pass (row pipeline change) -13.3 ps, TNS -139.0 ps, hold +9.8 ps; ninth pass -35.2 ps (port inputs), hold +9.8 ps; fifteenth pass (bus chains) -79.5 ps, TNS -11.1 ns, hold +9.8 ps; sixteenth -100.1 ps (K/V port inputs), TNS -9.7 ns, hold +9.7 ps; nineteenth -78.8 ps, TNS -1.3 ns; eighteenth -48.7 ps, TNS -0.27 ns, hold +9.5 ps; twenty-second -17.4 ps, TNS -17.4 ps, hold +9.1 ps; twenty-third (scan inputs timed) -417.5 ps on tile scan hops; twenty-fourth (stitch at the tile pins) -17.8 ps, TNS -17.8 ps, hold +8.0 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst`, `runs/xattn_top_pass23.rst`, `runs/xattn_top_pass24.rst` |
+| top timing after the tree | slack not negative | second pass -163.3 ps, hold -151.5 ps; fourth pass (designed tree) -192.1 ps, hold +9.2 ps; fifth pass -198.2 ps; eighth pass (row pipeline change) -13.3 ps, TNS -139.0 ps, hold +9.8 ps; ninth pass -35.2 ps (port inputs), hold +9.8 ps; fifteenth pass (bus chains) -79.5 ps, TNS -11.1 ns, hold +9.8 ps; sixteenth -100.1 ps (K/V port inputs), TNS -9.7 ns, hold +9.7 ps; nineteenth -78.8 ps, TNS -1.3 ns; eighteenth -48.7 ps, TNS -0.27 ns, hold +9.5 ps; twenty-second -17.4 ps, TNS -17.4 ps, hold +9.1 ps; twenty-third (scan inputs timed) -417.5 ps on tile scan hops; twenty-fourth (stitch at the tile pins) -17.8 ps, TNS -17.8 ps, hold +8.0 ps; twenty-fifth -10.9 ps, hold +8.5 ps; twenty-sixth -8.8 ps, hold +8.5 ps | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst`, `runs/xattn_top_pass23.rst`, `runs/xattn_top_pass24.rst` |
 | row register to tile row register (DR-14) | slack not negative | eighteenth pass routed, flat at SS: +225.1 ps. Bank read registers at the centre: flat at SS first pass -419.7 ps, second pass -199.3 ps; fourth pass -161.6 ps at global route. Group row registers (eighth pass): +43.1 ps at placement, SRAM to row register +117.6 ps; after the tree no longer among the worst paths (row register into tile 0 -5.3 ps); at global route tenth pass -144.6 ps, fifteenth pass (straight bus chains) +246.2 ps with SRAM to row register -131.6 ps; sixteenth (registers 150 um nearer the banks) +140.3 ps, SRAM to row register +40.6 ps; eighteenth +121.1 ps and +2.5 ps | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
 | tile request to queue register (DR-15) | slack not negative | flat at SS: eighteenth pass +138.4 ps; first pass -113.5 ps, second pass +68.2 ps; at global route third pass -51.5 ps, fourth pass -31.6 ps; sixteenth pass +1.7 ps; eighteenth +8.1 ps | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
-| clk_core skew over both levels | 100 ps | flat timing, twenty-fourth pass (routed, no ECO) 169.4 ps at SS and 140.0 ps at FF; twenty-second pass (routed, no ECO) 190.4 ps at SS and 153.7 ps at FF; eighteenth pass 180.2 ps at SS (FF not measured, the session ran out of memory), after its routed ECO 196.1 ps at SS and 152.7 ps at FF; second pass 179.1 ps at SS, 160.0 ps at FF (first pass 520.5 and 352.7 ps); after the designed tree, placement estimate, every top leaf and tile flop within 41 ps at SS on the fifth pass and 57 ps on the ninth (subtrees split for slew), not yet flat-timed | `runs/xattn_top_pass24.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
+| clk_core skew over both levels | 100 ps | flat timing, twenty-sixth pass (routed, no ECO) 162.2 ps at SS (FF not run); twenty-fourth pass (routed, no ECO) 169.4 ps at SS and 140.0 ps at FF; twenty-second pass (routed, no ECO) 190.4 ps at SS and 153.7 ps at FF; eighteenth pass 180.2 ps at SS (FF not measured, the session ran out of memory), after its routed ECO 196.1 ps at SS and 152.7 ps at FF; second pass 179.1 ps at SS, 160.0 ps at FF (first pass 520.5 and 352.7 ps); after the designed tree, placement estimate, every top leaf and tile flop within 41 ps at SS on the fifth pass and 57 ps on the ninth (subtrees split for slew), not yet flat-timed | `runs/xattn_top_pass24.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst` |
 | top global route overflow | 0 | first pass 829; second pass 570 beside tile 2; third pass 39; fourth pass 190, 175 of it one net over tile 2; fifth pass 19; eighth pass 353 before repair, around the SRAM pin edges and group 1's row registers; fifteenth pass 469 and sixteenth 493 before repair on the second route, 9 congestion markers after repair on the sixteenth; 0 on both routes of the eighteenth and nineteenth (20 congestion rounds) | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst` |
-| top timing at global route | slack not negative | second pass -376.1 ps, third pass -210.3 ps, fourth pass -178.9 ps (TNS -139.7 ns against -244.2) after repair; ninth pass's tree with the slew repair before the route -188.2 ps, TNS -70.8 ns, and with clock nets on M5 to M7 (tenth) -174.2 ps, TNS -61.5 ns, DR-14 -144.6 ps; twelfth (balance on the route) -196.1 ps, TNS -24.1 ns; fifteenth (bus chains) -207.0 ps, TNS -35.4 ns, hold -120.0 ps; sixteenth -189.3 ps, TNS -14.2 ns, hold -141.0 ps; nineteenth -62.3 ps, TNS -0.28 ns, hold -53.8 ps; eighteenth -55.4 ps, TNS -0.11 ns, hold -36.0 ps; twenty-first (grid and port nets) -33.6 ps, TNS -0.10 ns, hold -31.9 ps; twenty-second (port inputs off the clock gates) +2.9 ps, TNS 0, hold -41.4 ps; twenty-third -173.0 ps on three tile scan hops; twenty-fourth -4.0 ps (one endpoint), TNS -4.0 ps, hold -36.3 ps, 0 overflow | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst`, `runs/xattn_top_pass21.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass23.rst`, `runs/xattn_top_pass24.rst` |
-| top routed | no router violation | twenty-fourth pass 91 markers, twenty-second 72 and twenty-first 90 after five router iterations; eighteenth pass 104 markers (17 shorts) after five router iterations, in the spine's centre, and 13 (M6 shorts over the SRAMs) after its routed ECO's eleven; second pass 263 markers after five router iterations (first pass 10,864 after one) | `runs/xattn_top_pass24.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass21.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2.rst` |
+| top timing at global route | slack not negative | second pass -376.1 ps, third pass -210.3 ps, fourth pass -178.9 ps (TNS -139.7 ns against -244.2) after repair; ninth pass's tree with the slew repair before the route -188.2 ps, TNS -70.8 ns, and with clock nets on M5 to M7 (tenth) -174.2 ps, TNS -61.5 ns, DR-14 -144.6 ps; twelfth (balance on the route) -196.1 ps, TNS -24.1 ns; fifteenth (bus chains) -207.0 ps, TNS -35.4 ns, hold -120.0 ps; sixteenth -189.3 ps, TNS -14.2 ns, hold -141.0 ps; nineteenth -62.3 ps, TNS -0.28 ns, hold -53.8 ps; eighteenth -55.4 ps, TNS -0.11 ns, hold -36.0 ps; twenty-first (grid and port nets) -33.6 ps, TNS -0.10 ns, hold -31.9 ps; twenty-second (port inputs off the clock gates) +2.9 ps, TNS 0, hold -41.4 ps; twenty-third -173.0 ps on three tile scan hops; twenty-fourth -4.0 ps (one endpoint), TNS -4.0 ps, hold -36.3 ps, 0 overflow; twenty-fifth (slew and second setup repair on the route) +0.1 ps, hold -57.9 ps; twenty-sixth (own taps for far registers) +0.5 ps, hold -27.0 ps, 0 overflow | `runs/xattn_top_pass4.rst`, `runs/xattn_top_pass8.rst`, `runs/xattn_top_pass12.rst`, `runs/xattn_top_pass17.rst`, `runs/xattn_top_pass21.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass23.rst`, `runs/xattn_top_pass24.rst` |
+| top routed | no router violation | twenty-sixth pass 159 markers (20 shorts); twenty-fourth pass 91 markers, twenty-second 72 and twenty-first 90 after five router iterations; eighteenth pass 104 markers (17 shorts) after five router iterations, in the spine's centre, and 13 (M6 shorts over the SRAMs) after its routed ECO's eleven; second pass 263 markers after five router iterations (first pass 10,864 after one) | `runs/xattn_top_pass24.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass21.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2.rst` |
 | top whole sign-off | SIGNOFF PASS | eighteenth pass: 22 checks pass; `routing`, `slack`, `clocks`, `electrical`, `lvs`, `ir` and `drc` are open; `record` failed only on its stale pending row, now removed; second pass: 21 checks pass; `routing`, `ir`, `drc`, `clocks` and `record` fail, `lvs`, `slack` and `electrical` are open (`gatesim` failed on a stale pending row and passes alone) | `runs/xattn_top_pass18_signoff.rst`, `runs/xattn_top_pass2_signoff.rst` |
 | top cells | sign-off size limit 54,000 (36,000 planned) | second pass 58,007 synthesized cells, 53,509 buffers and ties aside; eighth pass 53,415 and 49,223 (Specification, Planned sizes) | synthesis statistics; sign-off `size` on the second pass |
-| top utilization | 52% | twenty-fourth pass 51.5% routed; twenty-second pass 51.5% routed; eighteenth pass 51.5% routed; second pass 51.2% routed (first pass 58.2%) | `runs/xattn_top_pass18_signoff.rst`, `check-targets`, `runs/xattn_top_pass2_signoff.rst` |
+| top utilization | 52% | twenty-sixth pass 51.5% routed; twenty-fourth pass 51.5% routed; twenty-second pass 51.5% routed; eighteenth pass 51.5% routed; second pass 51.2% routed (first pass 58.2%) | `runs/xattn_top_pass18_signoff.rst`, `check-targets`, `runs/xattn_top_pass2_signoff.rst` |
 | top aspect ratio | about 3.5:1 | first pass 3.42:1; second pass 3.0:1, a miss that the taller spine causes | Specification, Top outline; `doc/top_floorplan.rst` |
 | channels between tiles | at most 12 um | 11.88 um | `check-targets` |
-| SLVT share | at most 32% per level | tile 15.8%; top 10.1% (twenty-fourth pass, routed), 9.9% (twenty-second pass, routed), 10.0% (eighteenth pass, routed), 13.4% (second pass) | `runs/xattn_top_pass18_signoff.rst`, `check-targets` |
+| SLVT share | at most 32% per level | tile 15.8%; top 10.1% (twenty-sixth and twenty-fourth passes, routed), 9.9% (twenty-second pass, routed), 10.0% (eighteenth pass, routed), 13.4% (second pass) | `runs/xattn_top_pass18_signoff.rst`, `check-targets` |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.18% at its own workload, 0.33% at the bench's `random` run (25.7 mW), about 0.85% scaled to 66 mW; top at the workload's load, twenty-fourth pass (routed, no ECO) 2.77% VDD and 3.37% VSS, worst at the first repeaters of 23 clock branches packed beside one node; twenty-second pass (grid of `b7dc8fe`, routed, no ECO) 2.57% VDD and 2.52% VSS, worst at 16 stacked clock branch repeaters; eighteenth pass (grid of `8a7bce4`, routed) 5.74% VDD and 3.00% VSS, worst on the first row above the SRAMs, which the grid of `b7dc8fe` feeds; second pass's grid 3.29% at its own load, 5.83% at the workload's; grid of `8a7bce4` 1.56% VDD and 1.88% VSS on a scratch copy of the second pass | sign-off `ir`, `runs/xattn_top_pass24.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `runs/top_ir_mesh.rst`, `doc/integration.rst` |
 | power in the sustained workload | (recorded) | top 1,185.6 mW at TT, 1,694 mA per rail, of which 16 tiles 1,056.8 mW and SRAMs 54 mW; one tile 64.2 mW; slow and fast in the record | `make power`, `runs/workload_power.rst` |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile M1-M6, pins on M6; top routed on M2-M7 with an M7-M9 grid | sign-off `routing` |
 | bench coverage | 90% lines and branches | tile passes; top 99.3% lines, 98.7% branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | tile passes; top 26 of 30 and 17 of 20 (100 and 109 caught by the bench's `arbitration` run) | sign-off `mutants`, `runs/top_mutants.rst` |
-| top scan shift | every chain shifts | twenty-fourth pass PASS, 17 chains, 6,338 cycles; twenty-second pass PASS, 17 chains, 6,338 cycles; eighteenth pass PASS, 17 chains, 6,338 cycles; second pass PASS, 6,340 cycles | `runs/xattn_top_pass24.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `make top-scan-shift` |
+| top scan shift | every chain shifts | twenty-sixth pass PASS, 17 chains, 6,339 cycles; twenty-fourth pass PASS, 17 chains, 6,338 cycles; twenty-second pass PASS, 17 chains, 6,338 cycles; eighteenth pass PASS, 17 chains, 6,338 cycles; second pass PASS, 6,340 cycles | `runs/xattn_top_pass24.rst`, `runs/xattn_top_pass22.rst`, `runs/xattn_top_pass18_signoff.rst`, `make top-scan-shift` |
 
 ## What is closed and what is open
 
