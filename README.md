@@ -235,10 +235,10 @@ Closed at this commit:
   pointers) are caught by the bench's `arbitration` run, which checks each
   head's first result beat to the cycle against a model of the
   specification's arbitration rules (`runs/top_mutants.rst`). CI runs in
-  three lanes and passed on clean clones of `db0a7c5` in 13.2 minutes,
-  beside the twenty-fourth pass's global route and a `drc` run, and of
-  `47a222e` in 13.6 minutes; the commits after `db0a7c5` change only
-  documents and run records. The top
+  three lanes and passed on clean clones of `51c86db` in 13.2 minutes,
+  beside the twenty-fifth pass's placement, and of `6ba0474` in 21.1
+  minutes, beside a detailed route; the commits after `6ba0474` change
+  only documents, run records and `signoff/pending`. The top
   bench keeps its test steps
   as static methods of one class, which Verilator compiles once instead of
   inlining them into one coroutine, so it builds in 33 s instead of 769 s
