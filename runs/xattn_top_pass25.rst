@@ -1,5 +1,5 @@
 Top, twenty-fifth and twenty-sixth passes: reset copies, clock lines, repair on the route
-=====================================================================================
+=========================================================================================
 
 The twenty-fourth pass (run record "Top, twenty-fourth pass") missed setup
 by 54.2 ps on a tile reset path and read its worst IR drop at the first
