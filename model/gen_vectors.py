@@ -120,6 +120,77 @@ def case_round_tie():
     return query, rows
 
 
+# SCORE BOUNDS
+# One-row scans whose product A * scale has a chosen floor and remainder
+# after the division by 2^16, around both ends of the score range and past
+# them. The low bits of a floor outside the range can look like 32,767.
+
+SCORE_REMAINDERS = (0x0000, 0x7FFF, 0x8000, 0x8001, 0xC000)
+SCORE_NEAR_FLOORS = (32766, 32767, 32768, -32767, -32768, -32769, -32770)
+SCORE_FAR_FLOORS = (0x0000FFFF, 0x00017FFF, 0x0001FFFF, 0x00FF7FFF, 0x00FFFFFF,
+                    -0x00010001, -0x00018001, -0x00FF0001, -0x00FF8001)
+SCORE_ROUNDING = (0x8000, 0x8001, 0xC000)
+SCORE_REF = 100
+
+
+def block_lanes(total):
+    """Q elements and K codes of one block whose products add up to total.
+
+    Lane 0 carries total mod 12 at K = 0.5, the other 31 lanes the rest at K = 6.
+    """
+    low = total % 12
+    high = (total - low) // 12
+    if not -128 * 31 <= high <= 127 * 31:
+        raise ValueError(f"block sum {total} is out of reach")
+    q = [low] + [high // 31 + (1 if lane < high % 31 else 0) for lane in range(31)]
+    return q, [1] + [7] * 31
+
+
+def sum_scan(block0, block1, offsets, scale, v):
+    """Query and one row with block sums block0 and block1 at K offsets dk0 and dk1."""
+    q0, k0 = block_lanes(block0)
+    q1, k1 = block_lanes(block1)
+    query = xm.Query([xm.int8(value) for value in q0 + q1], scale, SCORE_REF)
+    kexp = [SCORE_REF + offset for offset in offsets]
+    row = xm.pack_row(xm.Row(k0 + k1, list(v), kexp, [SCORE_REF, SCORE_REF - 1]))
+    return query, [row]
+
+
+def product_scan(floor, remainder, v):
+    """A one-row scan with floor(A * scale / 2^16) = floor and that remainder."""
+    target = floor * 65536 + remainder
+    for scale in range(65535, 1, -1):
+        if target % scale:
+            continue
+        aligned = target // scale
+        for shift in range(15):
+            block0 = aligned >> shift
+            block1 = aligned - (block0 << shift)
+            if abs(block0) <= 40000 and block1 < 4096:
+                query, rows = sum_scan(block0, block1, (shift - 7, -7), scale, v)
+                trace = xm.score(query, xm.unpack_row(rows[0]))
+                assert trace.aligned * scale == target
+                return query, rows
+    return None
+
+
+def case_score_bounds():
+    v = [(j * 5 + 1) & 15 for j in range(64)]
+    scans = [sum_scan(-4737, 0, (7, -7), 11649, v),
+             sum_scan(-39321, 0, (-7, -7), 54615, v)]
+    for floor in SCORE_NEAR_FLOORS:
+        for remainder in SCORE_REMAINDERS:
+            scans.append(product_scan(floor, remainder, v))
+    for floor in SCORE_FAR_FLOORS:
+        for remainder in SCORE_ROUNDING:
+            scan = product_scan(floor, remainder, v)
+            if scan:
+                scans.append(scan)
+    if None in scans:
+        raise ValueError("a score bound near the range has no scale and A")
+    return scans
+
+
 # RANDOM CASES
 
 def random_query(rng, scale, ref):
@@ -192,24 +263,41 @@ CASE_BUILDERS = {
 }
 
 
+# Cases of several scans, one after another in the same two files
+SCAN_SET_BUILDERS = {
+    "score_bounds": case_score_bounds,
+}
+
+
 def build(name):
     """(query, rows, ScanResult) of one named case."""
     query, rows = CASE_BUILDERS[name]()
     return query, rows, xm.scan_query(query, rows)
 
 
+def build_scans(name):
+    """[(query, rows, ScanResult)] of a case of one or more scans."""
+    if name in SCAN_SET_BUILDERS:
+        return [(query, rows, xm.scan_query(query, rows)) for query, rows in SCAN_SET_BUILDERS[name]()]
+    return [build(name)]
+
+
 # Each case is two $readmemh files. NAME.rows.hex holds 544-bit words (the
-# query beat, the start beat, then N row beats) and NAME.result.hex the 25
-# result beats that the model expects.
+# query beat, the start beat, then N row beats, for each scan in turn) and
+# NAME.result.hex the 25 result beats of each scan that the model expects.
 def render(name):
     """Text of the two files of a case."""
-    query, rows, result = build(name)
+    scans = build_scans(name)
     digits = xm.ROW_W // 4
-    words = [xm.pack_query(query), xm.pack_start(len(rows))] + rows
-    rows_text = HEADER + f"// case {name}: query beat, start beat, {len(rows)} rows\n"
-    rows_text += "".join(f"{word:0{digits}x}\n" for word in words)
-    result_text = HEADER + f"// case {name}: 25 result beats, den {result.den}, m {result.m}\n"
-    result_text += "".join(f"{beat:016x}\n" for beat in result.beats())
+    rows_text = HEADER
+    result_text = HEADER
+    for number, (query, rows, result) in enumerate(scans):
+        label = f"case {name}" if len(scans) == 1 else f"case {name} scan {number}"
+        words = [xm.pack_query(query), xm.pack_start(len(rows))] + rows
+        rows_text += f"// {label}: query beat, start beat, {len(rows)} rows\n"
+        rows_text += "".join(f"{word:0{digits}x}\n" for word in words)
+        result_text += f"// {label}: 25 result beats, den {result.den}, m {result.m}\n"
+        result_text += "".join(f"{beat:016x}\n" for beat in result.beats())
     return {f"{name}.rows.hex": rows_text, f"{name}.result.hex": result_text}
 
 
@@ -221,7 +309,7 @@ def main():
     args = parser.parse_args()
 
     stale = []
-    for name in CASE_BUILDERS:
+    for name in list(CASE_BUILDERS) + list(SCAN_SET_BUILDERS):
         for file_name, text in render(name).items():
             path = args.out / file_name
             if args.check:

@@ -57,7 +57,9 @@ module tile_scale_round
   assign round_up     = remainder[15] && ((remainder[14:0] != '0) || quotient[0]);
   assign above_range  = !quotient[31] && (quotient[30:15] != '0);
   assign below_range  = quotient[31] && (quotient[30:15] != '1);
-  assign at_top       = (quotient[15:0] == 16'h7fff) && round_up;
+  // A quotient of 32,767 that rounds up leaves the range at the top; a
+  // negative one whose low bits read 0x7fff is below_range's or in range.
+  assign at_top       = !quotient[31] && (quotient[15:0] == 16'h7fff) && round_up;
 
   always_comb begin
     if (above_range || at_top) begin

@@ -3,6 +3,8 @@ module xattn_tile_tb;
   import xattn_pkg::*;
 
   localparam int CASE_WORDS      = MAX_ROWS + 2;   // query beat, start beat, rows
+  localparam int CASE_SCANS      = 64;             // scans in one case file at most
+  localparam int BOUND_SCANS     = 61;             // scans of score_bounds
   localparam int WATCHDOG_CYCLES = 120000;
   localparam int MAX_REPORTS     = 24;
 
@@ -101,30 +103,49 @@ module xattn_tile_tb;
   string            case_name;
   int               case_count = 0;   // N
 
-  task automatic load_case(string name);
+  logic [ROW_W-1:0] file_rows [CASE_WORDS];
+  logic [RES_W-1:0] file_result [RES_BEATS * CASE_SCANS];
+
+  // A case file may hold several scans one after another, each a query
+  // beat, a start beat and its rows, with 25 result beats each.
+  task automatic load_case(string name, int scan = 0);
     logic [ROW_W-1:0] start_word;
+    int               first;
     for (int i = 0; i < CASE_WORDS; i++) begin
-      case_rows[i] = '1;
+      file_rows[i] = '1;
+    end
+    for (int i = 0; i < RES_BEATS * CASE_SCANS; i++) begin
+      file_result[i] = '1;
+    end
+    $readmemh($sformatf("tests/cases/%s.rows.hex", name), file_rows);
+    $readmemh($sformatf("tests/cases/%s.result.hex", name), file_result);
+
+    // SCAN SELECT
+    first = 0;
+    for (int earlier = 0; earlier < scan && first + 1 < CASE_WORDS; earlier++) begin
+      start_word = file_rows[first + 1];
+      first += 2 + int'(start_word[COUNT_BITS-1:0]);
+    end
+    for (int i = 0; i < CASE_WORDS; i++) begin
+      case_rows[i] = (first + i < CASE_WORDS) ? file_rows[first + i] : '1;
     end
     for (int i = 0; i < RES_BEATS; i++) begin
-      case_result[i] = '1;
+      case_result[i] = (scan < CASE_SCANS) ? file_result[RES_BEATS * scan + i] : '1;
     end
-    $readmemh($sformatf("tests/cases/%s.rows.hex", name), case_rows);
-    $readmemh($sformatf("tests/cases/%s.result.hex", name), case_result);
 
     // A missing or short file leaves the all-ones fill behind.
     start_word = case_rows[1];
-    case_name  = name;
+    case_name  = (scan == 0) ? name : $sformatf("%s scan %0d", name, scan);
     case_count = int'(start_word[COUNT_BITS-1:0]);
     if (start_word[ROW_W-1:COUNT_BITS] != '0 || case_count < 1 || case_count > MAX_ROWS) begin
-      fail($sformatf("case %s: no valid start beat in its rows file", name));
+      fail($sformatf("case %s: no valid start beat in its rows file", case_name));
       case_count = 0;
     end else if (case_rows[case_count + 1] == '1 || case_rows[0][ROW_W-1:VEXP1_LSB] != '0) begin
-      fail($sformatf("case %s: rows file holds fewer than %0d rows", name, case_count));
+      fail($sformatf("case %s: rows file holds fewer than %0d rows", case_name, case_count));
       case_count = 0;
     end
     if (case_result[RES_BEATS-1][RES_W-1:40] != '0) begin
-      fail($sformatf("case %s: no valid result file", name));
+      fail($sformatf("case %s: no valid result file", case_name));
       case_count = 0;
     end
   endtask
@@ -355,10 +376,10 @@ module xattn_tile_tb;
   // many rows are in or result beats are taken, and skips the comparison.
   // The reset then lasts abort_length cycles, or 1 to 4 at random.
   task automatic run_case(string name, int abort_row = -1, int abort_beat = -1,
-                         int abort_length = 0);
+                         int abort_length = 0, int scan = 0);
     int limit;
     int waited;
-    load_case(name);
+    load_case(name, scan);
     if (case_count == 0) begin
       return;
     end
@@ -404,7 +425,7 @@ module xattn_tile_tb;
     end
     compare_result();
     $display("case %s: %0d rows, start beat to last result beat %0d cycles, first result beat after %0d",
-             name, case_count, scan_done_cycle - scan_start_cycle, first_result_cycle - scan_start_cycle);
+             case_name, case_count, scan_done_cycle - scan_start_cycle, first_result_cycle - scan_start_cycle);
     if (name == "random_long" && delay_percent == 0) begin
       $display("FIGURE tile_scan_cycles %0d", first_result_cycle - scan_start_cycle);
     end
@@ -454,6 +475,9 @@ module xattn_tile_tb;
         run_case("clamp_low");
         run_case("shift");
         run_case("round_tie");
+        for (int scan = 0; scan < BOUND_SCANS; scan++) begin
+          run_case("score_bounds", -1, -1, 0, scan);
+        end
       end
       "random": begin
         full_rate = 1'b1;
