@@ -161,9 +161,9 @@ README.
        (routed, no ECO): sign-off ``ir`` reads 2.24% on VDD and 2.02% on
        VSS against 2.5%, worst on VDD at a branch repeater of the
        distribution node at x = 794 um and on VSS at south tap 6's first
-       subtree buffer (runs/xattn_top_pass26_eco.rst); with the tile's
-       0.18% the levels drop 2.42% against the specification's 3% (about
-       3.1% with the tile's drop scaled to the top workload, not measured).
+       subtree buffer (runs/xattn_top_pass26_eco.rst); at the workload
+       load the two levels would drop about 3.1% (2.24% and about 0.85%),
+       over the specification's 3%, an estimate that no run has measured.
        The routed ECO's database has not been read by ``ir``. Earlier: the second pass's sign-off gives 3.29% on VDD and 3.23% on
        VSS against 2.5%, worst in the cell rails along the north tile row,
        16 um from the nearest M6 strap, while the spine averages 1.3 mV. The

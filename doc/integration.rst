@@ -235,10 +235,9 @@ rail for each engine. The top's sign-off judges its drop with each tile at
 The present grid, on the twenty-sixth pass's routed database (without the
 routed ECO), reads 2.24% on VDD and 2.02% on VSS in sign-off's ``ir``, worst
 at repeaters of the clock distribution (run record "Top, twenty-sixth pass:
-sign-off reading and the routed ECO on the route's guides"). With the
-tile's own 0.18% the two levels drop 2.42% against the specification's 3%;
-with the tile's drop scaled to the top workload (about 0.85%, below) they
-would drop about 3.1%, over it, a figure that no run has measured.
+sign-off reading and the routed ECO on the route's guides"). At the
+workload load the two levels would drop about 3.1% (2.24% and about 0.85%,
+below), over the specification's 3%, an estimate that no run has measured.
 The SRAM power in it is the locked figure per macro, so the top's drop is an
 estimate (below).
 
@@ -247,9 +246,8 @@ With the tile bench's ``random`` run as the workload instead (a scratch copy
 of the tile's sign-off configuration with ``[power] workload`` set to that
 run, ``--only power,ir``, not part of ``make signoff``), the tile draws
 25.7 mW and drops 0.33% (2.31 mV) on VSS. Scaled to the top workload's
-66.1 mW that is about 0.85%, over the tile's 0.5% share, while the two
-levels' drops together (about 2.7%) stay under the specification's 3%. The
-scaled figure is an estimate, and no run has judged the tile at 66 mW.
+66.1 mW that is about 0.85%, over the tile's 0.5% share. The scaled figure
+is an estimate, and no run has judged the tile at 66 mW.
 
 Estimates
 ---------

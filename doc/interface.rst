@@ -12,7 +12,8 @@ Top ports
 
 All ports are on the south edge. A stream beat transfers at a rising
 ``clk_core`` edge at which valid and ready are both high. Ready does not
-depend on valid, and a source may raise valid at any time.
+depend on valid. A source may raise valid at any time, and may drop it or
+change the beat before the beat transfers.
 
 ============== ===== ====== ==================================================
 port           dir   width  meaning
@@ -111,9 +112,10 @@ register:
   tile.
 
 The query is sent in the cycle after it completes if its head is idle or
-loaded and no START is executing in that cycle, so a free head costs one
-cycle of ``qry_ready`` low and a query can transfer every third cycle. A
-query for a head that is scanning or has a result pending stays in the buffer,
+loaded and no START is in its execute cycle (the cycle that ends at X + 1,
+with X as the specification's APB and clock crossing defines it), so a free
+head costs one cycle of ``qry_ready`` low and a query can transfer every
+third cycle. A query for a head that is scanning or has a result pending stays in the buffer,
 and ``qry_ready`` stays low, until one edge after that head's last output
 beat transfers. The head shows loaded in HEAD_STATE from the edge after the
 send. The scale and reference sent with the query are those in the head's
@@ -139,22 +141,23 @@ APB
 
 The slave takes an access at a ``pclk`` edge at which ``apb_psel`` is high and
 no access is in progress. It does not look at ``apb_penable``, so an access
-whose setup phase it misses (in the two ``pclk`` cycles after ``presetn``
-rises) is taken in its access phase. ``apb_paddr``, ``apb_pwrite`` and
+whose setup phase it misses (a setup phase that starts at the first ``pclk``
+edge after ``presetn`` rises, because the slave is still held in reset at the
+first two edges) is taken in its access phase. ``apb_paddr``, ``apb_pwrite`` and
 ``apb_pwdata`` are sampled at that edge. ``apb_pready`` is high for one
 ``pclk`` cycle, and ``apb_prdata`` and ``apb_pslverr`` are valid with it.
 ``apb_prdata`` is zero for a write and for an error.
 
 Wait states, counted from the first cycle of the access phase:
 
-================================================================ ==========
-case                                                             wait states
-================================================================ ==========
-core running, no access in the pclk cycle before the setup phase 3
-access that follows the previous one back to back                4
-setup phase in the first pclk cycle after ``presetn`` rises      4
-core in reset as seen by the pclk half at the setup phase        0
-================================================================ ==========
+====================================================================== ===========
+case                                                                   wait states
+====================================================================== ===========
+core running, no access in the pclk cycle before the setup phase       3
+access that follows the previous one back to back                      4
+setup phase that starts at the first pclk edge after ``presetn`` rises 4
+core in reset as seen by the pclk half at the setup phase              0
+====================================================================== ===========
 
 If ``rst_core_n`` is asserted during an access, the access ends with its
 normal response if that comes first, or else with ``apb_pslverr``, registered
@@ -202,6 +205,9 @@ Write outcomes that depend on the state:
   keeps the scale and reference it was loaded with.
 * An ERROR or IRQ_STATUS bit that is set by an event in the cycle in which a
   write clears it stays set.
+
+An ERROR bit is set at the edge after the beat that breaks the framing
+transfers.
 
 Interrupt
 ~~~~~~~~~
@@ -281,7 +287,7 @@ core's synchronized reset is released, the second ``clk_core`` edge after
      - zero from the next ``clk_core`` edge
      - no change
    * - out_data
-     - holds its value
+     - may change at the next ``clk_core`` edge, then holds its value
      - no change
    * - apb_pready, apb_pslverr, apb_prdata
      - once the pclk half sees the reset (2 or 3 ``pclk`` edges), an access

@@ -220,7 +220,8 @@ requests are outstanding. A request is outstanding from the edge at which
 row input. Rows come back in request order.
 
 A start beat with N = 0 clears the tile and offers a zero result
-(``m = -2,048``) at once. The top does not send one.
+(``m = -2,048``) a few edges later. The edge is free, since the top does not
+send one.
 
 Result
 ~~~~~~
@@ -518,8 +519,10 @@ it:
 
 1. The request rises after T1. The core half sees it after 2 or 3
    ``clk_core`` edges.
-2. One edge later the access is captured, and one edge after that it
-   executes (the register is read or written, and a START is checked).
+2. One edge later the access is captured, and at the next edge, X, its
+   execute cycle begins: a write lands at X + 1, a read returns the register
+   as it stands after X, and a START is checked in the cycle that ends at
+   X + 1.
 3. One edge later the acknowledge and the response are registered, 4.4 to
    6.7 ns after T1.
 4. The acknowledge is synchronized at T2 and T3, and ``apb_pready`` is
@@ -527,9 +530,9 @@ it:
 
 The request register changes at T1, and the first ``clk_core`` edge after T1
 takes it into the synchronizer unless that edge falls within the flop's setup
-and hold window around T1, in which case the next edge does. So an access
-executes at the fourth ``clk_core`` edge after T1, or at the fifth after a
-late sample, and for a START this is edge X of Scan time. When no head scans
+and hold window around T1, in which case the next edge does. So X is the
+fourth ``clk_core`` edge after T1, or the fifth after a late sample, and for
+a START it is edge X of Scan time. When no head scans
 and fewer than 1,024 rows are held, ``kv_ready`` falls at X. While a head
 scans, X is seen at no port.
 
@@ -545,7 +548,7 @@ For one START of 16 heads over N rows, counted in ``clk_core`` edges:
 ================================================== =================
 step                                               edges
 ================================================== =================
-pclk edge T1 to the START executing (edge X)       4 or 5
+pclk edge T1 to the START's execute cycle (X)      4 or 5
 X to start beats in the tile row registers (S0)    5
 S0 to the first request                            1
 request to its row in the tile row register        5
@@ -566,7 +569,9 @@ d cycles after the others of its group, with d at most 64, merges with them
 under the lowest-row rule. The late head then finishes within 1,060 cycles of
 its own START, and the other heads of its group finish within 1,060 + d
 cycles of theirs, because their bus must carry the d rows that the late head
-is behind. Heads of other groups keep the 1,060-cycle bound.
+is behind. Heads of other groups keep the 1,060-cycle bound. Every bound
+after a START counts from that START's T2, and d is the difference of the two
+STARTs' T2.
 
 The merge distance is 64 rows, not the plan's 32, because two START writes
 are at least five ``pclk`` periods apart at the APB port (45 to 63 cycles).
@@ -902,7 +907,7 @@ unit                                     cells  flops  buffers and
                                                        inverters
 ======================================== ====== ====== ============
 arbiter                                  17,822 1,200  2,933
-crossbar, with the group row registers  10,168 2,280  3,484
+crossbar, with the group row registers   10,168 2,280  3,484
 request queues, 16 of depth 6            10,048 1,456  2,064
 result collector                         8,887  2,420  1,476
 row path's insertion and write registers 3,138  1,372  1,442
