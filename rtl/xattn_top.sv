@@ -65,9 +65,15 @@ module xattn_top
 
   // Each reset reaches the other domain only through a plain synchronizer,
   // so neither can change the other domain's outputs between its own edges.
-  sync_2ff #(.RESET_VALUE(1'b1)) u_core_running_sync (
+  // The pclk half's view of the core reset has no reset of its own: it
+  // samples the core reset at every pclk edge, presetn or not, so that the
+  // slave never acts on a state of the core that it did not sample. The
+  // clk_core half's view of presetn is reset with the core to "pclk half
+  // in reset", and that value holds the core half back for two more edges
+  // at most, before the pclk half can see the core running.
+  sync_2ff u_core_running_sync (
     .clk      (pclk),
-    .rst_n    (apb_rst_n),
+    .rst_n    (1'b1),
     .async_in (core_rst_n),
     .sync_out (core_running)
   );

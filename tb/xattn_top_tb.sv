@@ -1682,6 +1682,147 @@ module xattn_top_tb;
       if (!core) head_config[head] = rdata[23:0] === new_value[23:0] ? new_config : head_config[head];
     endtask
 
+    // OVERLAPPING RESETS
+    // presetn is low for 40 ns up to 0.5 ns after pclk edge P0, and the core
+    // reset is asserted 1 ns after it. The core reset is then released so
+    // that R is the clk_core edge `offset` edges after the last one at or
+    // before P<access_edge>, the pclk edge at which the slave takes the
+    // access. For the later points it is held longer than 40 ns, so that the
+    // two resets still overlap. The pclk half sees R at the second pclk edge
+    // after it at the earliest, so an access taken at either of the first two
+    // must end with PSLVERR and leave no trace.
+    static task overlap_point(input bit with_start, input int access_edge, input int offset, input int point,
+                              output int response);
+      realtime     p0_time;
+      realtime     core_fall;
+      realtime     take_time;
+      realtime     planned_r;
+      realtime     release_time;
+      realtime     seen_r;
+      real         phase;
+      longint      edges_ahead;
+      int          edges_after_r;
+      int          head;
+      int          pair;
+      int          rowset;
+      int          config_index;
+      logic [15:0] mask;
+      logic [31:0] rdata;
+      bit          taken;
+      string       what;
+
+      head = (point / 2) % HEADS;
+      pair = 48 + (3 * (point / 2)) % 16;
+      rowset = (point / 2) % RANDOM_ROWSETS;
+      config_index = (point / 2) % 16;
+      mask = 16'(1 << head);
+      phase = 0.15 + 0.1 * (point % 8);
+      response = RESP_ABORTED;
+
+      // resets
+      @(posedge pclk);
+      p0_time = $realtime + 4 * PCLK_PERIOD_NS;
+      #(0.5);
+      assert_resets(1'b0, 1'b1);
+      #(1.0);
+      assert_resets(1'b1, 1'b0);
+      core_fall = $realtime;
+      #(RESET_MIN_NS - 1.0);
+      release_resets(1'b0, 1'b1);
+
+      // start_heads takes its expectation from these before the row and the
+      // query are sent.
+      if (with_start) begin
+        rows_held = 1;
+        rowset_held = rowset;
+        pair_sent[head] = pair;
+      end
+
+      // plan R
+      take_time = p0_time + access_edge * PCLK_PERIOD_NS;
+      edges_ahead = longint'($floor((take_time - last_core_edge) / core_period_ns)) + longint'(offset);
+      planned_r = last_core_edge + real'(edges_ahead) * core_period_ns;
+      release_time = planned_r - (2.0 - phase) * core_period_ns;
+      if (release_time - core_fall < RESET_MIN_NS || release_time <= $realtime) begin
+        fail($sformatf("bench: core reset release planned at %0.3f ns, asserted at %0.3f ns", release_time, core_fall));
+      end
+
+      // release and access
+      // For P3 the setup phase starts at P1, so that the slave, still in
+      // reset at P2, takes the access in its access phase.
+      fork
+        begin
+          #(release_time - $realtime);
+          release_resets(1'b1, 1'b0);
+          settle_core_reset();
+          fork
+            begin
+              repeat (2) @(posedge clk_core);
+              seen_r = $realtime;
+            end
+            if (with_start) kv_row(rowset, 0, taken);
+            if (with_start) qry_send(head, pair_query[pair], 1'b0, taken);
+          join
+        end
+        begin
+          #(p0_time + (access_edge == 3 ? 1 : access_edge - 1) * PCLK_PERIOD_NS + APB_DRIVE_NS - $realtime);
+          if (with_start) start_heads(mask, START_SWEPT, response);
+          else apb_access(1'b1, ADDR_HEAD_CONFIG + 12'(4 * head), config_value[config_index], rdata, response);
+        end
+      join
+
+      what = $sformatf("%0s taken at P%0d, R at P%0d %0s %0.3f ns", with_start ? "START" : "HEAD_CONFIG write", access_edge,
+                       access_edge, seen_r < take_time ? "-" : "+", seen_r < take_time ? take_time - seen_r : seen_r - take_time);
+      if (seen_r - planned_r > 0.002 || planned_r - seen_r > 0.002) fail($sformatf("bench: %0s, planned at %0.3f ns", what, planned_r));
+      edges_after_r = 0;
+      for (realtime pclk_edge = take_time; pclk_edge - seen_r > 0.0005; pclk_edge -= PCLK_PERIOD_NS) edges_after_r++;
+
+      // answer
+      if (response == RESP_ABORTED) begin
+        fail($sformatf("%0s: no apb_pready within %0d pclk edges", what, APB_TIMEOUT));
+        return;
+      end
+      if (response == RESP_OKAY && edges_after_r <= 2) begin
+        fail($sformatf("%0s: OKAY at pclk edge %0d after R, before the pclk half can see the core running", what, edges_after_r));
+      end
+      wait_apb_ready(what);
+
+      // effect
+      if (!with_start) begin
+        expect_register(ADDR_HEAD_CONFIG + 12'(4 * head), 32'hFFFF_FFFF, response == RESP_OKAY ? config_value[config_index] : 32'h0,
+                        {what, response == RESP_OKAY ? ", OKAY" : ", PSLVERR"});
+        if (response == RESP_OKAY) head_config[head] = config_index;
+      end else if (response == RESP_OKAY) begin
+        wait_irq(300, what);
+        wait_results(DRAIN_LIMIT, what);
+      end else begin
+        expect_register(ADDR_HEAD_STATE, 32'h3 << (2 * head), 32'(HEAD_LOADED) << (2 * head), {what, ", PSLVERR, state of its head"});
+        if (result_seen[head]) fail($sformatf("%0s: PSLVERR, but head %0d delivered a result", what, head));
+        expected_job[head] = -1;
+        tentative[head] = 1'b0;
+        if (!scan_active) irq_armed = 1'b0;
+      end
+    endtask
+
+    static task overlap_sweep();
+      int response;
+      int point;
+      int answers [2];
+
+      point = 0;
+      for (int access_edge = 3; access_edge <= 6; access_edge++) begin
+        answers = '{0, 0};
+        for (int offset = -22; offset <= 4; offset++) begin
+          for (int with_start = 0; with_start < 2; with_start++) begin
+            overlap_point(1'(with_start), access_edge, offset, point, response);
+            if (response != RESP_ABORTED) answers[response]++;
+            point++;
+          end
+        end
+        note($sformatf("overlapping resets, access at P%0d: %0d OKAY, %0d PSLVERR", access_edge, answers[RESP_OKAY], answers[RESP_ERROR]));
+      end
+    endtask
+
     // RUNS 6 TO 8: RESETS
     static task test_reset(input bit core, input bit apb);
       int     handshake;
@@ -1717,6 +1858,7 @@ module xattn_top_tb;
       note($sformatf("swept HEAD_CONFIG answers: %0d OKAY, %0d PSLVERR, %0d cut off",
                      config_responses[RESP_OKAY], config_responses[RESP_ERROR], config_responses[RESP_ABORTED]));
       figure("reset_points", 2 * (handshake + 2) + sweep_extra);
+      if (core && apb) overlap_sweep();
     endtask
 
     // RUN 9: FRAMING
@@ -2111,6 +2253,7 @@ module xattn_top_tb;
       "qbuf":         watchdog_cycles = 4000;
       "midscan":      watchdog_cycles = 20000;
       "arbitration":  watchdog_cycles = 16000;
+      "reset_both":   watchdog_cycles = 160000;
       default:        watchdog_cycles = 120000;
     endcase
     fork
