@@ -5,7 +5,8 @@
 # counts as run, not as passed, in the summary.
 SIGNOFF_DIR   := build/signoff
 SIGNOFF_JOBS  ?= 8
-SIGNOFF_STEPS := handoff power signoff-tile signoff-top tile-scan-shift-final top-scan-shift x-check flat-timing check-targets
+SIGNOFF_STEPS := handoff power signoff-tile signoff-top tile-scan-shift-final top-scan-shift x-check flat-timing check-targets \
+	top-check-floorplan-final
 
 .PHONY: signoff signoff-build signoff-tile signoff-top tile-scan-shift-final
 signoff: signoff-build
@@ -36,3 +37,8 @@ signoff-top:
 
 tile-scan-shift-final:
 	$(MAKE) --no-print-directory tile-scan-shift TILE_SCAN_ODB=$(TILE_RESULTS)/6_final.odb
+
+# The top's floorplan and scan targets on the database that sign-off judges
+.PHONY: top-check-floorplan-final
+top-check-floorplan-final:
+	python3 scripts/check_floorplan.py --level top --odb $(TOP_ECO_RESULTS)/6_final.odb --config flow/xattn_top/config.mk

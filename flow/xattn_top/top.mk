@@ -135,11 +135,14 @@ top-early: top-synth
 	signoff run signoff/xattn_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D tile_views=$(TOP_TILE_VIEWS) --out build/signoff/xattn_top.early
 
 # CHECKS
-TOP_CI_ODB = $(TOP_RESULTS)/3_3_place_gp.odb
+# The floorplan and scan target check reads the legalized placement, since
+# global placement leaves cells across the keep-outs that legalization moves.
+# Sign-off runs it again on the routed ECO's database.
+TOP_CHECK_ODB ?= $(TOP_RESULTS)/3_place.odb
 
 .PHONY: top-check-floorplan top-cut
-top-check-floorplan: top-gplace
-	python3 scripts/check_floorplan.py --level top --odb $(TOP_CI_ODB) --config flow/xattn_top/config.mk
+top-check-floorplan: top-place
+	python3 scripts/check_floorplan.py --level top --odb $(TOP_CHECK_ODB) --config flow/xattn_top/config.mk
 
 top-cut: top-floorplan
 	ODB=$(TOP_RESULTS)/2_floorplan.odb $(OPENROAD) -no_init -no_splash -exit flow/xattn_top/spine_cut.tcl
