@@ -21,9 +21,9 @@ cell into every arc, which a later release removes.
 Outline and pins
 ----------------
 
-The die is 1,277.208 x 425.790 um (543,822 um2, 3.0:1), origin at the lower
+The die is 1,270.566 x 424.710 um (539,622 um2, 2.99:1), origin at the lower
 left, and the core starts 0.54 um above the south edge. The width is eight
-tiles and seven channels of 11.88 um, and the height follows from the
+tiles and seven channels of 11.61 um, and the height follows from the
 specification's 52% utilization (Specification, Top outline).
 
 Every signal pin is on the south edge, on M5. The groups sit under the
@@ -54,7 +54,7 @@ placer in its window and not in bit order. The top routes signals on M2 to
 M7, and its supply mesh on M7 to M9 covers the whole die, so chip signals
 cannot cross the macro.
 
-The tile is 149.256 x 100.710 um. Its 636 signal pins are on its north edge,
+The tile is 148.662 x 100.170 um. Its 636 signal pins are on its north edge,
 on M5, in the order of the tile pin table of the top flow: row data of lanes
 0 to 31 in the west half, ``clk_core`` at the centre with the control, reset,
 scan, request and result pins beside it, and lanes 32 to 63 in the east half
@@ -283,4 +283,4 @@ the route's guides"), unless a line names another run:
   markers.
 * The tile's own IR drop at the workload's load is not measured. Scaled
   from 0.33% at 25.7 mW it is about 0.85%, over the tile's 0.5% share.
-* The ratio is 3.0:1 against the specification's 3.5:1.
+* The ratio is 2.99:1 against the specification's 3.5:1.

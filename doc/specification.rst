@@ -827,9 +827,9 @@ die area                   tile at most 15,080 um2, top at most 545,400 um2
 The die area limits joined the locked limits at RTL freeze. Each is the
 outline at one point under the specification's 58% (tile) and 52% (top)
 utilization plus the core's margin ring, from the frozen areas in the run
-record "RTL freeze". The measured dies are 149.256 x 100.710 um = 15,031 um2
-for the tile (tile sign-off) and 1,277.208 x 425.790 um = 543,822 um2 for the
-top (second pass, sign-off ``placement``).
+record "RTL freeze". The measured dies are 148.662 x 100.170 um = 14,891 um2
+for the tile (tile sign-off) and 1,270.566 x 424.710 um = 539,622 um2 for the
+top (twenty-seventh pass's floorplan).
 
 Planned sizes
 ~~~~~~~~~~~~~
@@ -953,20 +953,20 @@ Tile outline
 ~~~~~~~~~~~~
 
 The tile outline is set from its synthesized scan netlist, and the top is
-derived from the tile. At the frozen RTL the scan netlist holds 60,192 cells
-and 7,782.2 um2 (5,641 scan flops, 21 clock gates), as the outline step of
-the routed tile's build reports them. With 8% growth to routing and 58%
+derived from the tile. At the present RTL the scan netlist holds 7,710.0 um2
+of cells (5,641 scan flops, 21 clock gates), as the outline step of the
+routed tile's build reports them. With 8% growth to routing and 58%
 utilization:
 
-* core area = 7,782.2 x 1.08 / 0.58 = 14,491 um2,
-* height = sqrt(14,491 / 1.5), rounded up to whole rows of 0.27 um, 98.55 um,
-* width = area / height, rounded up to whole sites of 0.054 um, 147.096 um,
-* die = core plus a 1.08 um margin, 149.256 x 100.710 um (1.48:1).
+* core area = 7,710.0 x 1.08 / 0.58 = 14,357 um2,
+* height = sqrt(14,357 / 1.5), rounded up to whole rows of 0.27 um, 98.01 um,
+* width = area / height, rounded up to whole sites of 0.054 um, 146.502 um,
+* die = core plus a 1.08 um margin, 148.662 x 100.170 um (1.48:1).
 
-Placement ended at 53% and the routed tile at 57.2% (8,245 um2 of cells in
-a 14,496 um2 core), because the clock tree, about 5,200 hold buffers and the
-repairs add 7.2% of cell area (run record "Tile clock tree and routing",
-tile sign-off). The 8% growth thus covered them.
+The routed tile reads 57.4% (8,193.5 um2 of cells in a 14,358.7 um2 core),
+because the clock tree, the hold buffers and the repairs add 6.3% of cell
+area (run record "Tile, rebuilt with the score saturation mend"). The 8%
+growth thus covers them.
 
 All tile ports are on the north long edge, on M5, lanes 0-31 in the west
 half and 32-63 in the east half, with the control, clock, reset, scan,
@@ -982,9 +982,9 @@ port buffers. The width is eight tile widths and seven channels of at most
 two tile rows and the spine. The Top floorplan note gives the placement, pins
 and power grid.
 
-With the routed tile of 149.256 x 100.710 um the tile pitch is 161.136 um
-(channel 11.88 um) and the die is 1,277.208 x 425.790 um, 3.0:1 (run records
-"RTL freeze" and "Top, second pass").
+With the routed tile of 148.662 x 100.170 um the tile pitch is 160.272 um
+(channel 11.61 um) and the die is 1,270.566 x 424.710 um, 2.99:1 (the
+twenty-seventh pass's floorplan).
 
 Utilization is counted over the core as cells, SRAMs and tile footprints.
 The tile footprints alone take 44% of the core, so the 52% target leaves
@@ -994,22 +994,22 @@ little room for the spine and sets its height, not the cut through it. At the se
 cells). The first pass, with the 162 um spine that the cut alone asks for
 (Spine height), routed at 58.2%.
 
-The ratio is a listed miss: 3.0:1 against the requirements' about 3.5:1.
+The ratio is a listed miss: 2.99:1 against the requirements' about 3.5:1.
 The requirements' figure assumed a tile of about 108 x 72 um. With the
 routed tile both targets cannot hold at once, and we keep the utilization:
 
 * The width is fixed by eight tiles and seven channels of at most 12 um:
-  8 x 149.256 + 7 x 11.88 = 1,277.208 um.
-* The area is fixed by 52%: (13,195 + 23,748 + 240,505) / 0.52 = 533,554 um2
-  of core at the second pass's tree. At the fixed width that is 417.8 um of
-  core height.
+  8 x 148.662 + 7 x 11.61 = 1,270.566 um.
+* The area is fixed by 52%: (13,195 + 23,748 + 238,264) / 0.52 = 529,233 um2
+  of core, with the top's cells as at the second pass's tree and 16 tiles
+  of 14,891.5 um2. At the fixed width that is 416.5 um of core height.
 * The spine is 214 um, so the die height is 10.26 um of strip, 2 x
-  100.710 um of tiles and 214 um of spine, rounded up to whole rows of
-  0.27 um, 425.790 um. The core (from 0.54 um up) is 543,133 um2, which
+  100.170 um of tiles and 214 um of spine, rounded up to whole rows of
+  0.27 um, 424.710 um. The core (from 0.54 um up) is 538,936 um2, which
   leaves room for the cells that routing adds.
-* The ratio follows: 1,277.208 / 425.790 = 3.0:1. At 3.5:1 the die would be
-  364.9 um tall and the utilization about 59.6%, and 52% at 3.5:1 would need
-  a width of about 1,367 um, or channels of about 25 um.
+* The ratio follows: 1,270.566 / 424.710 = 2.99:1. At 3.5:1 the die would be
+  363.0 um tall and the utilization about 59.8%, and 52% at 3.5:1 would need
+  a width of about 1,362 um, or channels of about 25 um.
 
 Spine height
 ~~~~~~~~~~~~

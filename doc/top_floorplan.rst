@@ -102,12 +102,12 @@ utilization over the core came to 58.2% against the specification's 52%,
 and global route left 829 overflow beside bank 1.
 
 The spine is now 214 um (``TOP_SPINE``). The core that 52% asks for is
-(13,121 um2 of cells + 23,748 um2 of SRAMs + 240,505 um2 of tile
-footprints) / 0.52 = 533,400 um2, which at the fixed width of 1,277.21 um is
-417.6 um of core height. The 52 um added to the spine gives 425.79 um of die
-with room for the cells that routing adds. The ratio drops to 3.0:1,
+(13,195 um2 of cells + 23,748 um2 of SRAMs + 238,264 um2 of tile
+footprints) / 0.52 = 529,233 um2, which at the fixed width of 1,270.57 um is
+416.5 um of core height. The 52 um added to the spine gives 424.71 um of die
+with room for the cells that routing adds. The ratio drops to 2.99:1,
 below the specification's 3.5:1, because the width is fixed by eight tiles
-and seven channels of at most 12 um, and with the routed tile (149.3 x 100.7
+and seven channels of at most 12 um, and with the routed tile (148.7 x 100.2
 um against the plan's 108 x 72) both targets cannot hold at once. We keep the
 utilization target, which the plan also puts ahead of the ratio, and list
 the ratio as a miss. ``make top-cut`` repeats the cut count on every
@@ -145,13 +145,13 @@ data bits still go to the write data register at channel 1's mouth.
 The pitch and the route of each stream follow from the tracks that a
 channel and the strip offer. A stream is 259 to 263 wires.
 
-* A channel is 11.88 um wide. Its vertical tracks are 330 on M3 (0.036 um),
-  247 on M5 (0.048 um) and 185 on M7 (0.064 um). The M5 straps take about 8
-  of them and the M7 straps about 30, which leaves about 724. At 70% use a
+* A channel is 11.61 um wide. Its vertical tracks are 322 on M3 (0.036 um),
+  241 on M5 (0.048 um) and 181 on M7 (0.064 um). The M5 straps take about 8
+  of them and the M7 straps about 30, which leaves about 706. At 70% use a
   channel carries 507 wires, so one stream fits in one channel with room
   for its hold and repeater buffers.
-* The pins cannot all sit under the channel: 263 pins in 11.88 um would need
-  a pitch of 0.045 um, below one M5 track. The pin placer packs a group at
+* The pins cannot all sit under the channel: 263 pins in 11.61 um would need
+  a pitch of 0.044 um, below one M5 track. The pin placer packs a group at
   two M5 tracks (0.096 um), so a group is about 25 um wide and about 67 pins
   on each side of the channel must turn along the strip to reach it.
 * The strip is 10.26 um high, with 213 M4 tracks and about 148 M6 tracks
@@ -387,7 +387,7 @@ tile's views are read.
 Known limits
 ------------
 
-* The ratio is 3.0:1 against the specification's 3.5:1, because the core
+* The ratio is 2.99:1 against the specification's 3.5:1, because the core
   is sized for 52% utilization at a width that eight tiles and seven
   channels fix (Spine height). After the clock tree the second pass reads
   51.1%.
