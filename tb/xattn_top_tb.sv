@@ -1683,21 +1683,26 @@ module xattn_top_tb;
     endtask
 
     // OVERLAPPING RESETS
-    // presetn is low for 40 ns up to 0.5 ns after pclk edge P0, and the core
-    // reset is asserted 1 ns after it. The core reset is then released so
-    // that R is the clk_core edge `offset` edges after the last one at or
-    // before P<access_edge>, the pclk edge at which the slave takes the
-    // access. For the later points it is held longer than 40 ns, so that the
-    // two resets still overlap. The pclk half sees R at the second pclk edge
-    // after it at the earliest, so an access taken at either of the first two
-    // must end with PSLVERR and leave no trace.
-    static task overlap_point(input bit with_start, input int access_edge, input int offset, input int point,
-                              output int response);
+    // presetn is low for 40 ns up to 0.5 ns after pclk edge P0. R is the
+    // clk_core edge `offset` edges after the last one at or before
+    // P<access_edge>, the pclk edge at which the slave takes the access. In
+    // the first family the core reset is asserted 1 ns after presetn and is
+    // released so as to give R, so for the later points it is held longer
+    // than 40 ns. In the second family both resets are exactly 40 ns long and
+    // R is moved by the core reset's assertion, which stays between 1 ns after
+    // presetn falls and 1 ns before it rises. A point that this cannot place
+    // is skipped. The pclk half sees R at the second pclk edge after it at
+    // the earliest, so an access taken at either of the first two must end
+    // with PSLVERR and leave no trace.
+    static task overlap_point(input bit with_start, input bit core_at_minimum, input int access_edge, input int offset,
+                              input int point, output bit placed, output int response);
       realtime     p0_time;
+      realtime     apb_fall;
       realtime     core_fall;
       realtime     take_time;
       realtime     planned_r;
       realtime     release_time;
+      realtime     core_rise;
       realtime     seen_r;
       real         phase;
       longint      edges_ahead;
@@ -1717,17 +1722,36 @@ module xattn_top_tb;
       config_index = (point / 2) % 16;
       mask = 16'(1 << head);
       phase = 0.15 + 0.1 * (point % 8);
+      placed = 1'b0;
       response = RESP_ABORTED;
 
-      // resets
+      // plan R
       @(posedge pclk);
       p0_time = $realtime + 4 * PCLK_PERIOD_NS;
-      #(0.5);
+      apb_fall = $realtime + 0.5;
+      take_time = p0_time + access_edge * PCLK_PERIOD_NS;
+      edges_ahead = longint'($floor((take_time - last_core_edge) / core_period_ns)) + longint'(offset);
+      planned_r = last_core_edge + real'(edges_ahead) * core_period_ns;
+      release_time = planned_r - (2.0 - phase) * core_period_ns;
+      if (core_at_minimum) begin
+        core_fall = release_time - RESET_MIN_NS;
+        if (core_fall < apb_fall + 1.0 || core_fall > apb_fall + RESET_MIN_NS - 1.0) return;
+      end else begin
+        core_fall = apb_fall + 1.0;
+        if (release_time - core_fall < RESET_MIN_NS) begin
+          fail($sformatf("bench: core reset release planned at %0.3f ns, asserted at %0.3f ns", release_time, core_fall));
+        end
+      end
+      placed = 1'b1;
+
+      // resets
+      #(apb_fall - $realtime);
       assert_resets(1'b0, 1'b1);
-      #(1.0);
+      #(core_fall - $realtime);
       assert_resets(1'b1, 1'b0);
       core_fall = $realtime;
-      #(RESET_MIN_NS - 1.0);
+      if (core_at_minimum) release_time = core_fall + RESET_MIN_NS;
+      #(apb_fall + RESET_MIN_NS - $realtime);
       release_resets(1'b0, 1'b1);
 
       // start_heads takes its expectation from these before the row and the
@@ -1738,15 +1762,6 @@ module xattn_top_tb;
         pair_sent[head] = pair;
       end
 
-      // plan R
-      take_time = p0_time + access_edge * PCLK_PERIOD_NS;
-      edges_ahead = longint'($floor((take_time - last_core_edge) / core_period_ns)) + longint'(offset);
-      planned_r = last_core_edge + real'(edges_ahead) * core_period_ns;
-      release_time = planned_r - (2.0 - phase) * core_period_ns;
-      if (release_time - core_fall < RESET_MIN_NS || release_time <= $realtime) begin
-        fail($sformatf("bench: core reset release planned at %0.3f ns, asserted at %0.3f ns", release_time, core_fall));
-      end
-
       // release and access
       // For P3 the setup phase starts at P1, so that the slave, still in
       // reset at P2, takes the access in its access phase.
@@ -1754,6 +1769,7 @@ module xattn_top_tb;
         begin
           #(release_time - $realtime);
           release_resets(1'b1, 1'b0);
+          core_rise = $realtime;
           settle_core_reset();
           fork
             begin
@@ -1771,9 +1787,13 @@ module xattn_top_tb;
         end
       join
 
-      what = $sformatf("%0s taken at P%0d, R at P%0d %0s %0.3f ns", with_start ? "START" : "HEAD_CONFIG write", access_edge,
-                       access_edge, seen_r < take_time ? "-" : "+", seen_r < take_time ? take_time - seen_r : seen_r - take_time);
+      what = $sformatf("%0s taken at P%0d, R at P%0d %0s %0.3f ns, core reset %0.3f ns from %0.3f ns after presetn",
+                       with_start ? "START" : "HEAD_CONFIG write", access_edge, access_edge, seen_r < take_time ? "-" : "+",
+                       seen_r < take_time ? take_time - seen_r : seen_r - take_time, core_rise - core_fall, core_fall - apb_fall);
       if (seen_r - planned_r > 0.002 || planned_r - seen_r > 0.002) fail($sformatf("bench: %0s, planned at %0.3f ns", what, planned_r));
+      if (core_at_minimum && (core_rise - core_fall > RESET_MIN_NS + 0.0005 || core_rise - core_fall < RESET_MIN_NS - 0.0005)) begin
+        fail($sformatf("bench: %0s, planned as %0.1f ns long", what, RESET_MIN_NS));
+      end
       edges_after_r = 0;
       for (realtime pclk_edge = take_time; pclk_edge - seen_r > 0.0005; pclk_edge -= PCLK_PERIOD_NS) edges_after_r++;
 
@@ -1804,22 +1824,41 @@ module xattn_top_tb;
       end
     endtask
 
+    // With both resets at 40 ns, R falls no later than about 1.5 ns after P4,
+    // so the second family places only the earlier offsets at P4 to P6. The
+    // later ones need a longer core reset, which the first family covers.
     static task overlap_sweep();
       int response;
       int point;
+      int points;
+      int first_offset;
+      int last_offset;
       int answers [2];
+      bit placed;
 
       point = 0;
-      for (int access_edge = 3; access_edge <= 6; access_edge++) begin
-        answers = '{0, 0};
-        for (int offset = -22; offset <= 4; offset++) begin
-          for (int with_start = 0; with_start < 2; with_start++) begin
-            overlap_point(1'(with_start), access_edge, offset, point, response);
-            if (response != RESP_ABORTED) answers[response]++;
-            point++;
+      for (int core_at_minimum = 0; core_at_minimum < 2; core_at_minimum++) begin
+        for (int access_edge = 3; access_edge <= 6; access_edge++) begin
+          answers = '{0, 0};
+          points = 0;
+          first_offset = 0;
+          last_offset = 0;
+          for (int offset = -22; offset <= 4; offset++) begin
+            for (int with_start = 0; with_start < 2; with_start++) begin
+              overlap_point(1'(with_start), 1'(core_at_minimum), access_edge, offset, point, placed, response);
+              if (!placed) continue;
+              if (response != RESP_ABORTED) answers[response]++;
+              if (points == 0) first_offset = offset;
+              last_offset = offset;
+              points++;
+              point++;
+            end
           end
+          if (points == 0) fail($sformatf("bench: no overlapping reset point placed for P%0d", access_edge));
+          note($sformatf("overlapping resets, %0s, access at P%0d: R from %0d to %0d edges, %0d OKAY, %0d PSLVERR",
+                         core_at_minimum != 0 ? "both 40 ns" : "presetn 40 ns", access_edge, first_offset, last_offset,
+                         answers[RESP_OKAY], answers[RESP_ERROR]));
         end
-        note($sformatf("overlapping resets, access at P%0d: %0d OKAY, %0d PSLVERR", access_edge, answers[RESP_OKAY], answers[RESP_ERROR]));
       end
     endtask
 
@@ -2253,7 +2292,7 @@ module xattn_top_tb;
       "qbuf":         watchdog_cycles = 4000;
       "midscan":      watchdog_cycles = 20000;
       "arbitration":  watchdog_cycles = 16000;
-      "reset_both":   watchdog_cycles = 160000;
+      "reset_both":   watchdog_cycles = 180000;
       default:        watchdog_cycles = 120000;
     endcase
     fork
