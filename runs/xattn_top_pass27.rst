@@ -38,7 +38,10 @@ clock tree             setup +0.1 ps, hold +9.8 ps at SS after repair (3,709
 The global route stage's first session routed with 0 overflow (14.64% of
 the tracks), read -112.9 ps before repair, and balanced the branches on
 that route from 858.7 to 961.7 ps to a target of 901.3 ps (60 pads
-removed, 70 added).
+removed, 70 added). The second session's route read -93.1 ps before its
+repair, with the branches from 872.1 to 913.4 ps (target 903.9 ps, no pad
+moved). Its setup repair stood at -40.2 ps (TNS -48.6 ns over the starting
+endpoints) after 130 iterations when this record was written.
 
 Not run
 -------

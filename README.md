@@ -52,8 +52,8 @@ part of the flow and of `make signoff`, and runs on the new pass.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| 16 heads over 1,024 rows, START to irq | at most 1,060 cycles | 1,040 cycles | sign-off `bench`, top (`workload`, seed 1), at `71ff9ae` |
-| back-to-back decoder step | (recorded, DR-4) | 1,216 cycles START to START | top bench `workload`, at `71ff9ae` |
+| 16 heads over 1,024 rows, START to irq | at most 1,060 cycles | 1,040 cycles | sign-off `bench`, top (`workload`, seed 1), in CI at `5e68ee4` |
+| back-to-back decoder step | (recorded, DR-4) | 1,216 cycles START to START | sign-off `bench`, top (`workload`), in CI at `5e68ee4` |
 | out of phase, 16 heads 64 cycles apart | irq within 4,411 cycles of head 12's START | 2,241 cycles in the bench; 4,032 in seven of eight pclk phases of a scratch sweep | top bench `phase`, `runs/top_mutants.rst` |
 | late head (shortest APB lag, 45 cycles) | 1,060 for the late head, 1,060 + lag for its group | 1,049 and 1,102 | top bench `late`, `runs/top_late_head.rst` |
 | tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/tile_score_bounds.rst`, at `44a3915` (RTL of `1b061c1`) |
@@ -76,8 +76,8 @@ part of the flow and of `make signoff`, and runs on the new pass.
 | SLVT share | at most 32% per level | tile 15.8%; top 10.1% (twenty-sixth pass, routed) | `make check-targets` |
 | power in the sustained workload | (recorded) | top 1,185.6 mW at TT, 1,694 mA per rail, of which 16 tiles 1,056.8 mW and SRAMs 54 mW | `make power` at `56684e6`, `runs/workload_power.rst` |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile M1-M6, pins on M6; top routed on M2-M7 with an M7-M9 grid | sign-off `routing` |
-| bench coverage | 90% lines and branches | tile and top pass | sign-off `coverage`, at `71ff9ae` |
-| mutants caught | 85% of 30, 70% of 20 control | tile and top pass; top 26 of 30 and 17 of 20 | sign-off `mutants`, at `71ff9ae`, `runs/top_mutants.rst` |
+| bench coverage | 90% lines and branches | tile 99.2% and 99.1%; top 99.3% and 98.7% | sign-off `coverage` in CI at `5e68ee4` |
+| mutants caught | 85% of 30, 70% of 20 control | tile 29 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | sign-off `mutants` in CI at `5e68ee4`, `runs/top_mutants.rst` |
 | top scan shift | every chain shifts | twenty-sixth pass PASS, 17 chains, 6,339 cycles | `make top-scan-shift` |
 
 ## What is closed and what is open
@@ -90,13 +90,13 @@ Closed at this commit:
   top bench (12 runs), all passing, also from random initial register
   values. The tile bench's `sat` run holds 61 scans at the score range's
   bounds, and the top bench's `reset_both` run sweeps overlapping resets
-  across the first accesses after them (216 points); each failed on the
-  RTL before its mend.
+  across the first accesses after them (360 points, with both resets 40 ns
+  long or the core reset longer); each failed on the RTL before its mend.
 * The tile routed to GDS from the present RTL, its views written one corner
   a session, and its whole sign-off run ends SIGNOFF PASS, 27 checks (`runs/tile_score_bounds.rst`).
 * Own checks, each seen to fail on a bad input: scan shift at both levels
   (`make tile-scan-shift`, `make top-scan-shift`), four-state reset
-  (`make x-check`, passes at `71ff9ae`), flat timing of both levels
+  (`make x-check`, passes in CI at `5e68ee4`), flat timing of both levels
   (`make flat-timing`), utilization, channels and SLVT share
   (`make check-targets`), and the floorplan and scan targets
   (`make tile-check-floorplan` in CI on the tile's global placement,
@@ -105,8 +105,8 @@ Closed at this commit:
 * `make signoff` builds both levels from the checkout to GDS, runs the
   top's routed ECO, builds the hand-off views and runs both sign-off runs
   and every own check.
-* Top sign-off's function checks at `71ff9ae`: lock, design, bench,
-  coverage and mutants pass, in CI too.
+* Top sign-off's function checks: lock, design, bench, coverage and
+  mutants pass, in CI at `5e68ee4`.
 * Hand-off views (`make handoff`, `runs/handoff_views.rst`), workload power
   (`make power`), integration notes (`doc/integration.rst`).
 
@@ -143,9 +143,9 @@ lanes, the four-state reset check, the tile flow through global placement
 with its constraint, macro, supply, floorplan and scan checks, and
 `signoff run --early` on the placed tile and the synthesized top. CI does
 not place the top, so the top's floorplan check runs in `make signoff`.
-CI passed on a clean clone of `b08caca` in 31 minutes, beside the top's
-global route on 12 threads; the commits after it change only documents and
-run records.
+CI passed on clean clones of `b08caca` in 25 minutes and of `5e68ee4` in 21
+minutes, beside the top's global route on 12 threads; the commits after
+`5e68ee4` change only documents and run records.
 
 | target | what it does |
 |---|---|
