@@ -40,8 +40,10 @@ the tracks), read -112.9 ps before repair, and balanced the branches on
 that route from 858.7 to 961.7 ps to a target of 901.3 ps (60 pads
 removed, 70 added). The second session's route read -93.1 ps before its
 repair, with the branches from 872.1 to 913.4 ps (target 903.9 ps, no pad
-moved). Its setup repair stood at -40.2 ps (TNS -48.6 ns over the starting
-endpoints) after 130 iterations when this record was written.
+moved). After the slew repair and the setup repair the incremental route
+read -29.1 ps (twenty-sixth pass: -25.8 ps on the full route at the same
+point). The full route, the second repair and the last balance on the
+final route were running when this record was written.
 
 Not run
 -------

@@ -38,7 +38,8 @@ which could hang the APB bus or answer an executed access with
   tree reads setup +0.1 ps and hold +9.8 ps at SS on the placement
   estimate, and the floorplan and scan check on the legalized placement
   passes every item but the aspect ratio (2.99:1, listed). Its global
-  route stage is running at this commit.
+  route stage, at 0 overflow on its first route, is running at this
+  commit.
   The detailed route, the routed ECO, sign-off, flat timing and scan shift
   have not run on this pass, so no top sign-off figure below comes from
   it.
