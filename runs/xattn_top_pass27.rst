@@ -41,8 +41,7 @@ that route from 858.7 to 961.7 ps to a target of 901.3 ps (60 pads
 removed, 70 added). The second session's route read -93.1 ps before its
 repair, with the branches from 872.1 to 913.4 ps (target 903.9 ps, no pad
 moved). After the slew repair and the setup repair the incremental route
-read -29.1 ps (twenty-sixth pass: -25.8 ps on the full route at the same
-point). The full route, the second repair and the last balance on the
+read -29.1 ps. The full route, the second repair and the last balance on the
 final route were running when this record was written.
 
 Not run
