@@ -90,3 +90,7 @@ xattn_top_pass26_checks,own checks,-9.7,,-93.4,,,,"at 6ba0474 on the routed data
 xattn_top_pass26_signoff,sign-off partial,-23.3,-1179.0,-79.7,,,,"slack, electrical, clocks, ir on the routed database without ECO (configuration of 512f931): ir 2.24% VDD and 2.02% VSS, met; hold -75.4 ps at FF over 485; 153 slew pins at SS; port skew 129.3 ps; 77 clock pins over 60 ps at TT"
 xattn_top_pass26_flat_ff,own checks,168.7,,-85.8,,,,"make flat-timing-ff at 97669e5 without ECO: hold -85.8 ps over 486 endpoints, skew 150.4 ps (setup) and -180.8 ps (hold), top flops 535.1 to 709.8 ps"
 xattn_top_pass26_eco,routed ECO,0.7,,10.0,,95,,"ECO script of 4fa5d66 (untouched nets keep their guides): repair +0.7 ps setup, +10.0 ps hold at both corners on its estimate; 3,648 nets touched; router 95 markers after iteration 7, killed for memory (49 GB) in iteration 8, nothing written"
+tile_score_bounds,sign-off,20.3,,10.1,,0,14891,"make tile-abstract tile-gds at 1b061c1 (score saturation mend), whole sign-off at 44a3915 with --record: SIGNOFF PASS, 27 checks; 59,809 cells, die 148.662 x 100.170 um"
+xattn_top_pass27_place,placement,-6.3,-17.0,15.0,,,,"make top-gds at 44a3915 (RTL of 71ff9ae) from synthesis, base variant: die 1,270.566 x 424.710 um, channels 11.61 um; make top-check-floorplan on 3_place.odb fails only the aspect ratio (2.99:1), utilization 50.8%"
+xattn_top_pass27_cts,clock tree,0.1,0.0,9.8,,,,"3,709 hold buffers; 91 branches balanced to 811.0 ps in three rounds (1,251 pads); 88 of 12,550 clock pins over 60 ps at SS, worst 204.4 ps at the write gate's first buffer"
+xattn_top_pass27_groute,global route,5.0,,-42.3,0,,,"second session: -93.1 ps before repair, -41.9 ps on the full route after the first repair, +5.0 ps after the second repair and the last balance on the final route (branches 869.3 to 916.2 ps, 66 pads); 14.60% of tracks"

@@ -40,13 +40,27 @@ the tracks), read -112.9 ps before repair, and balanced the branches on
 that route from 858.7 to 961.7 ps to a target of 901.3 ps (60 pads
 removed, 70 added). The second session's route read -93.1 ps before its
 repair, with the branches from 872.1 to 913.4 ps (target 903.9 ps, no pad
-moved). After the slew repair and the setup repair the incremental route
-read -29.1 ps. The full route, the second repair and the last balance on the
-final route were running when this record was written.
+moved). The stage then read, at SS on its own estimate:
+
+::
+
+  worst slack max -93.1    (route before repair, TNS -4.81 ns)
+  worst slack max -29.1    (after slew and setup repair, incremental route)
+  worst slack max -41.9    (full route after the first repair, TNS -0.67 ns)
+  worst slack max 5.0      (after the second repair and the last balance)
+  worst slack min -42.3
+  top_groute: congestion markers 0
+
+The full route used 14.60% of the tracks with 0 overflow. The last balance,
+new in this flow, read the branches on the final route from 869.3 to
+916.2 ps (target 906.9 ps) and added 66 pads (one removed), so the tree
+leaves the stage balanced on the route that the detailed router follows,
+where the twenty-sixth pass left it balanced on the first route (branches
+917 to 997 ps on its second). Hold is left to the routed ECO, as before.
 
 Not run
 -------
 
-The rest of the global route stage, the detailed route, the final stage,
-the GDS, the routed ECO, sign-off at the top, flat timing, scan shift and
-the target checks have not run on this pass at the time of writing.
+The detailed route (started after the stage), the final stage, the GDS,
+the routed ECO, sign-off at the top, flat timing, scan shift and the target
+checks have not run on this pass at the time of writing.

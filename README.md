@@ -38,11 +38,12 @@ which could hang the APB bus or answer an executed access with
   tree reads setup +0.1 ps and hold +9.8 ps at SS on the placement
   estimate, and the floorplan and scan check on the legalized placement
   passes every item but the aspect ratio (2.99:1, listed). Its global
-  route stage, at 0 overflow on its first route, is running at this
-  commit.
-  The detailed route, the routed ECO, sign-off, flat timing and scan shift
-  have not run on this pass, so no top sign-off figure below comes from
-  it.
+  route stage ends with 0 overflow, setup +5.0 ps and hold -42.3 ps on its
+  estimate (hold is the routed ECO's), and the clock balanced on the final
+  route (branches 869.3 to 916.2 ps).
+  Its detailed route was running at this commit. The routed ECO,
+  sign-off, flat timing and scan shift have not run on this pass, so no
+  top sign-off figure below comes from it.
 
 The routed top of the RTL before the mends, the twenty-sixth pass, is the
 latest with sign-off figures (`runs/xattn_top_pass26_eco.rst`), and the top
@@ -68,12 +69,12 @@ part of the flow and of `make signoff`, and runs on the new pass.
 | top port skew and clock slew (sign-off `clocks`) | 55.6 ps; 60 ps | twenty-sixth pass (routed, no ECO): port skew 129.3 ps at SS, 102.1 ps at TT, 86.6 ps at FF; clock slew 118.2 ps at TT on 77 of 10,226 pins | `runs/xattn_top_pass26_eco.rst` |
 | clk_core skew over both levels | 100 ps | twenty-sixth pass (routed, no ECO): 162.2 ps at SS, 150.4 ps at FF | `make flat-timing`, `runs/xattn_top_pass25.rst`, `runs/xattn_top_pass26_eco.rst` |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.18% at its own sign-off load; top at the workload's load, twenty-sixth pass (routed, no ECO) 2.24% VDD and 2.02% VSS | sign-off `ir`, `runs/xattn_top_pass26_eco.rst`, `doc/integration.rst` |
-| top global route | 0 overflow | twenty-sixth pass 0 | `runs/xattn_top_pass25.rst` |
+| top global route | 0 overflow | twenty-seventh pass 0, setup +5.0 ps and hold -42.3 ps at SS on the stage's estimate | `runs/xattn_top_pass27.rst` |
 | top routed | no router violation | twenty-sixth pass 159 markers (20 shorts) | `runs/xattn_top_pass25.rst` |
 | top whole sign-off | SIGNOFF PASS | eighteenth pass (RTL of `2733857`): 22 checks pass; `routing`, `slack`, `clocks`, `electrical`, `lvs`, `ir` and `drc` open | `runs/xattn_top_pass18_signoff.rst` |
-| top utilization | 52% | twenty-sixth pass 51.5% routed | `make check-targets` |
+| top utilization | 52% | twenty-seventh pass 50.8% placed; twenty-sixth pass 51.5% routed | `make top-check-floorplan`, `make check-targets` |
 | top aspect ratio | about 3.5:1 | twenty-seventh pass 2.99:1 (die 1,270.57 x 424.71 um), a listed miss | `make top-check-floorplan` on the legalized placement |
-| channels between tiles | at most 12 um | 11.88 um | `make check-targets` |
+| channels between tiles | at most 12 um | twenty-seventh pass 11.61 um | `make top-check-floorplan` |
 | SLVT share | at most 32% per level | tile 15.8%; top 10.1% (twenty-sixth pass, routed) | `make check-targets` |
 | power in the sustained workload | (recorded) | top 1,185.6 mW at TT, 1,694 mA per rail, of which 16 tiles 1,056.8 mW and SRAMs 54 mW | `make power` at `56684e6`, `runs/workload_power.rst` |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile M1-M6, pins on M6; top routed on M2-M7 with an M7-M9 grid | sign-off `routing` |
