@@ -95,7 +95,8 @@ Closed at this commit:
   across the first accesses after them (360 points, with both resets 40 ns
   long or the core reset longer); each failed on the RTL before its mend.
 * The tile routed to GDS from the present RTL, its views written one corner
-  a session, and its whole sign-off run ends SIGNOFF PASS, 27 checks (`runs/tile_score_bounds.rst`).
+  a session, and its whole sign-off run ends SIGNOFF PASS, 27 checks
+  (`runs/tile_score_bounds.rst`).
 * Own checks, each seen to fail on a bad input: scan shift at both levels
   (`make tile-scan-shift`, `make top-scan-shift`), four-state reset
   (`make x-check`, passes in CI at `5e68ee4`), flat timing of both levels
@@ -109,8 +110,10 @@ Closed at this commit:
   and every own check.
 * Top sign-off's function checks: lock, design, bench, coverage and
   mutants pass, in CI at `5e68ee4`.
-* Hand-off views (`make handoff`, `runs/handoff_views.rst`), workload power
-  (`make power`), integration notes (`doc/integration.rst`).
+* Hand-off views (`make handoff`, `runs/handoff_views.rst`): the tile's are
+  rebuilt from the present tile; the top's were last built on the second
+  pass's database. Workload power (`make power`, last run at `56684e6`, on
+  the RTL before the mends) and integration notes (`doc/integration.rst`).
 
 Open:
 
@@ -124,6 +127,12 @@ Open:
   item its own row.
 * The routed ECO has not completed a run since it keeps the route's
   guides and stops its router at iteration 7.
+* A build of the top from the checkout takes about 3 hours to the end of
+  its global route stage here, then about 2 hours of detailed route, about
+  3 hours of routed ECO and several hours of sign-off, more than one
+  session on this machine.
+* The other clock-domain crossings of the APB handshake are argued free of
+  the stale-reset pattern (commit `71ff9ae`), not proved.
 * At the workload load the two levels would drop about 3.1% (the top's
   2.24% and the tile's scaled 0.85%), over the specification's 3%, an
   estimate that no run has measured (`doc/integration.rst`, Supplies).
