@@ -279,7 +279,8 @@ README.
        the point lies 116 um nearer the banks.
      - Global route timing of both stages on the next pass.
      - open: at global route the sixteenth pass reads +140.3 ps for the bus
-       stage and +40.6 ps for the SRAM stage; not yet routed
+       stage and +40.6 ps for the SRAM stage; the routed passes have not
+       reported the two stages apart
 
    * - DR-20
      - A bit placed beside a tile's pins (group 0 bits at x = 420 to 490 um
@@ -311,7 +312,8 @@ README.
      - None in the plan. The fifth pass's fence keeps the strip for the port
        buffers, and its global route had 19 overflows before repair.
      - Overflow at the next pass's global route.
-     - open
+     - met on the twenty-seventh pass: its global route stage ends with
+       0 overflow on 14.60% of the tracks (runs/xattn_top_pass27.rst)
 
    * - DR-23
      - The cut through the inner bank was given as about 2,840 wires. The
@@ -321,7 +323,8 @@ README.
      - Corrected in the specification: about 3,640 wires, 61% of the 5,930
        tracks of the 214 um spine.
      - Global route overflow on the next pass.
-     - open
+     - met on the twenty-seventh pass: 0 overflow at global route
+       (runs/xattn_top_pass27.rst)
 
    * - DR-24
      - The pipeline table did not list the edge-3 select registers. A select
