@@ -94,3 +94,5 @@ tile_score_bounds,sign-off,20.3,,10.1,,0,14891,"make tile-abstract tile-gds at 1
 xattn_top_pass27_place,placement,-6.3,-17.0,15.0,,,,"make top-gds at 44a3915 (RTL of 71ff9ae) from synthesis, base variant: die 1,270.566 x 424.710 um, channels 11.61 um; make top-check-floorplan on 3_place.odb fails only the aspect ratio (2.99:1), utilization 50.8%"
 xattn_top_pass27_cts,clock tree,0.1,0.0,9.8,,,,"3,709 hold buffers; 91 branches balanced to 811.0 ps in three rounds (1,251 pads); 88 of 12,550 clock pins over 60 ps at SS, worst 204.4 ps at the write gate's first buffer"
 xattn_top_pass27_groute,global route,5.0,,-42.3,0,,,"second session: -93.1 ps before repair, -41.9 ps on the full route after the first repair, +5.0 ps after the second repair and the last balance on the final route (branches 869.3 to 916.2 ps, 66 pads); 14.60% of tracks"
+xattn_top_pass27_route,detailed route,-14.1,-25.7,-68.0,,128,277696,"make top-gds at a422048 from the global route stage, 12 threads: 43,990, 11,116, 9,485, 713 and 128 markers in 2 h 54 min, 31.5 GB; 18 shorts, all in the spine's centre; final stage per-corner SPEF, 309 slew pins; worst hold from scan_in into chain heads at FF"
+xattn_top_pass27_eco_repair,routed ECO repair,4.5,,2.0,,,,"make top-eco-gds at a422048 (flow of 44a3915): branches 818.9 to 917.9 ps on the extraction, rebalanced (47 pads removed, 32 added); repair +4.5 ps setup at SS, hold +13.3 ps at SS and +2.0 ps at FF on its estimate, 0 hold endpoints, 19 slew pins at SS; 3,515 nets touched; its route was running"

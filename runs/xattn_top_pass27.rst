@@ -58,9 +58,77 @@ leaves the stage balanced on the route that the detailed router follows,
 where the twenty-sixth pass left it balanced on the first route (branches
 917 to 997 ps on its second). Hold is left to the routed ECO, as before.
 
+Detailed route and final stage
+------------------------------
+
+``make top-gds`` went on from the global route stage's database (the
+first detailed route of this pass was stopped by the session's end in its
+pin access and left nothing). On 12 threads the router left these markers
+after iterations 0 to 4, at up to 31.5 GB:
+
+==========  =======  ==========
+iteration   markers  time
+==========  =======  ==========
+0           43,990   53 min
+1           11,116   1 h 12 min
+2           9,485    26 min
+3           713      14 min
+4           128      4 min
+==========  =======  ==========
+
+The route took 2 h 54 min (10,438 s), against 1 h 56 min and 159 markers
+on the twenty-sixth pass. Of the 128 markers, 66 are metal spacing, 35
+end-of-line keep-out, 18 shorts, 6 end-of-line spacing and 3 cut
+spacing; all lie within x = 541 to 778 um and y = 141 to 254 um, the
+spine's centre among the SRAMs. The final stage (extraction, 92,410 nets)
+then read, with each corner reading the SPEF on its own
+(``6_final_timing.rpt``):
+
+::
+
+  worst slack max -14.1
+  tns max -25.7
+  worst slack min -68.0
+
+The worst setup path runs from ``u_heads.ins_valid`` (clocked at 905.3 ps)
+to the arbiter's ``plan_offer[74]`` (757.1 ps), so 148 ps of the clock's
+arrival spread works against it. The worst hold paths come from
+``scan_in[14]``, ``scan_in[12]`` and ``scan_in[13]`` into their chains'
+first flops (-68.0 to -59.5 ps) and from ``kv_valid`` into the K/V
+ingress registers (-57.7 ps), at FF. 309 pins exceed the 0.32 ns slew
+limit. The worst four (516 to 517 ps) are AO222 inputs of the crossbar on
+one net, bank 3's ``exponent_word[17]`` read data, which a ``BUFx3`` of the
+placement's repair (``place81232``) drives to four pins.
+
+Routed ECO, repair part
+-----------------------
+
+``make top-eco-gds`` (12 threads, hold margin 10 ps) balanced the branches
+on the extraction, where they read 818.9 to 917.9 ps (target 876.7 ps, 47
+pads removed, 32 added), and repaired on that extraction:
+
+::
+
+  stage    corner  setup_ps   hold_ps hold_ends slew_pins  cap_pins
+  before   slow       -14.1     -37.1       362       306         0
+  before   fast       174.6     -40.2       362       159         0
+  setup    slow         4.5     -50.5       354        19         0
+  setup    fast       193.1     -53.2       354        15         0
+  repair   slow         4.5      13.3         0        19         0
+  repair   fast       195.5       2.0         0        15         0
+
+  [INFO FLW-0972] ECO: 2 delay cells in front of leftover hold endpoints.
+  [INFO FLW-0974] ECO: 3515 nets touched by the repair.
+  [INFO FLW-0978] ECO: 90661 untouched nets keep their 1065317 route guides.
+
+On its estimate the repair meets setup and hold at both corners, with hold
+at FF 8 ps inside the 10 ps margin, and leaves 19 pins over the slew limit
+at SS. The extraction again reads the branches earlier than the global
+route stage's last balance did (818.9 against 869.3 ps at the earliest).
+
 Not run
 -------
 
-The detailed route (started after the stage), the final stage, the GDS,
-the routed ECO, sign-off at the top, flat timing, scan shift and the target
-checks have not run on this pass at the time of writing.
+At the time of writing the routed ECO's route was running. Its route, its
+final stage and GDS, sign-off at the top, flat timing, scan shift and the
+target checks have not run on this pass.

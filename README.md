@@ -13,12 +13,12 @@ collector, the valid/ready streams and the APB registers.
 
 ![Routed top, signal wires on M4 to M7](runs/xattn_top_routed.png)
 
-The picture is the routed top of the twenty-fourth pass, signal wires on
-M4 to M7 without the supply grid (`runs/xattn_top_pass24.rst`, drawn by
-`make top-picture-routed TOP_VARIANT=p24`): two rows of eight tiles (south
-row R0, north row MX) facing the spine, the 12 SRAM macros in its centre,
-and each group bus in a band along its tile row. The placement density is
-in `runs/xattn_top_placed.png` and the routed tile in
+The picture is the routed top of the twenty-seventh pass before its ECO,
+signal wires on M4 to M7 without the supply grid
+(`runs/xattn_top_pass27.rst`, drawn by `make top-picture-routed`): two rows
+of eight tiles (south row R0, north row MX) facing the spine, the 12 SRAM
+macros in its centre, and each group bus in a band along its tile row. The
+placement density is in `runs/xattn_top_placed.png` and the routed tile in
 `runs/xattn_tile_routed.png`.
 
 ## Status
@@ -37,13 +37,14 @@ which could hang the APB bus or answer an executed access with
 * `xattn_top`: built by `make top-gds` with the flow of `44a3915`. The
   tree reads setup +0.1 ps and hold +9.8 ps at SS on the placement
   estimate, and the floorplan and scan check on the legalized placement
-  passes every item but the aspect ratio (2.99:1, listed). Its global
-  route stage ends with 0 overflow, setup +5.0 ps and hold -42.3 ps on its
-  estimate (hold is the routed ECO's), and the clock balanced on the final
-  route (branches 869.3 to 916.2 ps).
-  Its detailed route was running at this commit. The routed ECO,
-  sign-off, flat timing and scan shift have not run on this pass, so no
-  top sign-off figure below comes from it.
+  passes every item but the aspect ratio (2.99:1, listed). The global
+  route stage ends with 0 overflow. The detailed route leaves 128 router
+  markers (18 shorts), and its extraction reads setup -14.1 ps and hold
+  -68.0 ps. The routed ECO's repair reads setup +4.5 ps at SS and hold
+  +2.0 ps at FF on its estimate, with 19 pins over the slew limit at SS;
+  its route was running at this commit. Sign-off, flat timing and scan
+  shift have not run on this pass, so no top sign-off figure below comes
+  from it.
 
 The routed top of the RTL before the mends, the twenty-sixth pass, is the
 latest with sign-off figures (`runs/xattn_top_pass26_eco.rst`), and the top
@@ -70,7 +71,7 @@ part of the flow and of `make signoff`, and runs on the new pass.
 | clk_core skew over both levels | 100 ps | twenty-sixth pass (routed, no ECO): 162.2 ps at SS, 150.4 ps at FF | `make flat-timing`, `runs/xattn_top_pass25.rst`, `runs/xattn_top_pass26_eco.rst` |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.18% at its own sign-off load; top at the workload's load, twenty-sixth pass (routed, no ECO) 2.24% VDD and 2.02% VSS | sign-off `ir`, `runs/xattn_top_pass26_eco.rst`, `doc/integration.rst` |
 | top global route | 0 overflow | twenty-seventh pass 0, setup +5.0 ps and hold -42.3 ps at SS on the stage's estimate | `runs/xattn_top_pass27.rst` |
-| top routed | no router violation | twenty-sixth pass 159 markers (20 shorts) | `runs/xattn_top_pass25.rst` |
+| top routed | no router violation | twenty-seventh pass (no ECO) 128 markers (18 shorts); extraction setup -14.1 ps, hold -68.0 ps | `runs/xattn_top_pass27.rst` |
 | top whole sign-off | SIGNOFF PASS | eighteenth pass (RTL of `2733857`): 22 checks pass; `routing`, `slack`, `clocks`, `electrical`, `lvs`, `ir` and `drc` open | `runs/xattn_top_pass18_signoff.rst` |
 | top utilization | 52% | twenty-seventh pass 50.8% placed; twenty-sixth pass 51.5% routed | `make top-check-floorplan`, `make check-targets` |
 | top aspect ratio | about 3.5:1 | twenty-seventh pass 2.99:1 (die 1,270.57 x 424.71 um), a listed miss | `make top-check-floorplan` on the legalized placement |
@@ -126,11 +127,12 @@ Open:
   earlier passes, until the new pass's sign-off run gives each failing
   item its own row.
 * The routed ECO has not completed a run since it keeps the route's
-  guides and stops its router at iteration 7.
+  guides and stops its router at iteration 7; on the twenty-seventh pass
+  its route was running at this commit.
 * A build of the top from the checkout takes about 3 hours to the end of
-  its global route stage here, then about 2 hours of detailed route, about
-  3 hours of routed ECO and several hours of sign-off, more than one
-  session on this machine.
+  its global route stage here, then 3 hours of detailed route and final
+  stage (twenty-seventh pass), about 3.5 hours of routed ECO and about
+  3 hours of sign-off, more than one session on this machine.
 * The other clock-domain crossings of the APB handshake are argued free of
   the stale-reset pattern (commit `71ff9ae`), not proved.
 * At the workload load the two levels would drop about 3.1% (the top's
@@ -167,7 +169,7 @@ minutes, beside the top's global route on 12 threads; the commits after
 | `make tile-gds`, `make tile-views` | tile clock tree, routing, GDS, routed LEF and Liberty per corner |
 | `make top-place`, `make top-cts`, `make top-groute`, `make top-route`, `make top-gds` | top flow by stage, to GDS |
 | `make top-check-floorplan` | the top's floorplan and scan targets on its legalized placement |
-| `make signoff` | both levels from the checkout to GDS, the routed ECO, the hand-off views, both whole sign-off runs and every own check (over 9 hours) |
+| `make signoff` | both levels from the checkout to GDS, the routed ECO, the hand-off views, both whole sign-off runs and every own check (about 13 hours here) |
 | `make top-eco`, `make top-eco-gds` | routed ECO of the top, and its GDS |
 | `make handoff`, `make tile-handoff`, `make top-handoff` | hand-off views of each level in `build/handoff/` |
 | `make power`, `make topbench-activity` | workload power of both levels at each corner, and the activity it reads |
