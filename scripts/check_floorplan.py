@@ -204,9 +204,16 @@ def reach(net):
     return loads, ports
 
 
+# The balance pads put over 30 buffers on some tile branches of the routed
+# ECO's tree, so the trace goes far deeper than a tree's levels. A trace that
+# reaches no port within the bound gives None, and the chain's clock check
+# fails on it.
+CLOCK_TRACE_STAGES = 256
+
+
 def clock_source(iterm):
     """The port behind a clock pin, through buffers, inverters and clock gates."""
-    for _ in range(32):
+    for _ in range(CLOCK_TRACE_STAGES):
         net = iterm.getNet()
         if net is None:
             return None
