@@ -22,16 +22,16 @@ xattn_top,bench_out_of_phase_total_cycles,3015
 xattn_top,bench_reset_points,115
 xattn_top,bench_scan_cycles,1040
 xattn_top,bench_step_period_cycles,1216
-xattn_top,cell_area_um2,14874.9
-xattn_top,core_area_um2,543133
-xattn_top,die_area_um2,543822
+xattn_top,cell_area_um2,15063.3
+xattn_top,core_area_um2,538936
+xattn_top,die_area_um2,539622
 xattn_top,excepted_endpoints,320
 xattn_top,exceptions,13
-xattn_top,hold_slack_ns,-0.031895
+xattn_top,hold_slack_ns,-0.002082
 xattn_top,max_delays_ns,11.111
 xattn_top,period_ns,1.111
-xattn_top,power_mw,1213.31
-xattn_top,setup_slack_ns,-0.166637
-xattn_top,synth_cells,53908
-xattn_top,timed_endpoints,63797
-xattn_top,wire_length_um,3.68019e+06
+xattn_top,power_mw,1205.63
+xattn_top,setup_slack_ns,-0.144383
+xattn_top,synth_cells,54292
+xattn_top,timed_endpoints,63845
+xattn_top,wire_length_um,3.63752e+06
