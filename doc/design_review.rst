@@ -157,16 +157,18 @@ README.
        pitch or less over the spine.
      - Sign-off ``ir`` at the top with the locked SRAM power and the tiles'
        own run power.
-     - met at the top's sustained workload on the twenty-sixth pass
-       (routed, no ECO): sign-off ``ir`` reads 2.24% on VDD and 2.02% on
-       VSS against 2.5%, worst on VDD at a branch repeater of the
-       distribution node at x = 794 um and on VSS at south tap 6's first
-       subtree buffer (runs/xattn_top_pass26_eco.rst); at the workload
-       load the two levels would drop about 3.1% (2.24% and about 0.85%),
-       over the specification's 3%, an estimate that no run has measured.
-       The routed ECO's database has not been read by ``ir``. Earlier: the second pass's sign-off gives 3.29% on VDD and 3.23% on
-       VSS against 2.5%, worst in the cell rails along the north tile row,
-       16 um from the nearest M6 strap, while the spine averages 1.3 mV. The
+     - open: on the twenty-seventh pass's routed ECO, sign-off ``ir`` at the
+       top's sustained workload reads 2.06% on VDD and 2.58% on VSS against
+       2.5%, worst on VSS at the clock distribution buffer
+       ``clock_south_east_0_1`` (runs/xattn_top_pass27.rst); at the
+       workload load the two levels would drop about 3.4% (2.58% and about
+       0.85%), over the specification's 3%, an estimate that no run has
+       measured. The twenty-sixth pass (routed, no ECO) read 2.24% and
+       2.02%, worst on VDD at a branch repeater of the distribution node
+       at x = 794 um (runs/xattn_top_pass26_eco.rst). Earlier: the second
+       pass's sign-off gives 3.29% on VDD and 3.23% on VSS against 2.5%,
+       worst in the cell rails along the north tile row, 16 um from the
+       nearest M6 strap, while the spine averages 1.3 mV. The
        fourth pass adds an M6 pair along that edge, not yet read by ``ir``
        (runs/xattn_top_pass2_signoff.rst, runs/xattn_top_pass4.rst). At the
        sustained workload with bump-sized feeds, the twenty-second pass

@@ -211,7 +211,7 @@ tile, own workload  2.38 mW               3.4 mA       0.18% (1.29 mV)          
 tile, ``random``    25.7 mW               36.7 mA      0.33% (2.31 mV)              0.5%     tile ``ir``, run below
 tile, top workload  64.2 mW               91.7 mA      about 0.85% (scaled)         0.5%     ``make power``
 top, sign-off       173.6 mW              248 mA       3.29% VDD, 3.23% VSS         2.5%     second pass sign-off
-top, top workload   1,185.6 mW            1,694 mA     2.24% VDD, 2.02% VSS         2.5%     see below
+top, top workload   1,185.6 mW            1,694 mA     2.06% VDD, 2.58% VSS         2.5%     see below
 =================== ===================== ============ ============================ ======== =========================
 
 The sign-off rows come from each level's own sign-off workload at TT, the
@@ -232,12 +232,12 @@ fast   86.5 mW      1,574.4 mW
 The chip grid must be planned for the workload's current, about 1.7 A per
 rail for each engine. The top's sign-off judges its drop with each tile at
 66.1 mW. On the second pass's grid that read 5.83% on VDD and 4.85% on VSS.
-The present grid, on the twenty-sixth pass's routed database (without the
-routed ECO), reads 2.24% on VDD and 2.02% on VSS in sign-off's ``ir``, worst
-at repeaters of the clock distribution (run record "Top, twenty-sixth pass:
-sign-off reading and the routed ECO on the route's guides"). At the
-workload load the two levels would drop about 3.1% (2.24% and about 0.85%,
-below), over the specification's 3%, an estimate that no run has measured.
+The present grid, on the twenty-seventh pass's routed ECO, reads 2.06% on
+VDD and 2.58% on VSS in sign-off's ``ir``, worst on VSS at a buffer of the
+clock distribution at (796.1, 143.1) um (run record "Top, twenty-seventh
+pass: both levels laid out again from the mended RTL"). At the workload
+load the two levels would drop about 3.4% (2.58% and about 0.85%, below),
+over the specification's 3%, an estimate that no run has measured.
 The SRAM power in it is the locked figure per macro, so the top's drop is an
 estimate (below).
 
@@ -263,24 +263,26 @@ Known misses
 ------------
 
 These stand in the sign-off's pending list and the README. The figures are
-those of the twenty-sixth pass's routed database without the routed ECO
-(run record "Top, twenty-sixth pass: sign-off reading and the routed ECO on
-the route's guides"), unless a line names another run:
+those of the sign-off run of the twenty-seventh pass's routed ECO (run
+record "Top, twenty-seventh pass: both levels laid out again from the
+mended RTL"), unless a line names another run:
 
-* Setup misses by 23.3 ps at SS on 145 endpoints, the worst from
-  ``out_ready`` into the collector's output registers, and hold by 79.7 ps
-  at SS and 75.4 ps at FF (485 endpoints), the worst from scan inputs into
-  their chains' first flops. The routed ECO, which repairs both, has not
-  completed a run on this pass.
-* Port skew is 129.3 ps at SS against 55.6 ps, the K/V data gate's port
-  registers being clocked early, and clock slew 118.2 ps at TT against
-  60 ps on 77 leaf pins of the tree.
+* Setup misses by 144.4 ps at SS on 67 endpoints, the worst from
+  ``qry_data`` and ``kv_valid`` into their ingress registers, where the
+  routed ECO's hold and slew buffers were timed without wire parasitics.
+  Hold misses by 2.1 ps at SS and 1.5 ps at FF, one endpoint each.
+* Port skew is met at every corner. Clock slew is 171.8 ps at TT against
+  60 ps on 21 of 10,226 clock pins.
 * Flat skew of ``clk_core`` over both levels is 162.2 ps at SS and
-  150.4 ps at FF against 100 ps.
-* 153 pins are over the 0.32 ns slew limit at SS.
-* The router left 159 markers (20 shorts). ``lvs`` and ``drc`` have not run
-  on this pass; on the twenty-second pass's GDS ``drc`` found 2 M6.S.2
-  markers.
+  150.4 ps at FF against 100 ps on the twenty-sixth pass (routed, no ECO);
+  the twenty-seventh pass has not been flat-timed.
+* Static IR drop on VSS is 2.58% against 2.5% (VDD 2.06%) at the
+  workload's load.
+* 116 pins are over the 0.32 ns slew limit at SS, the worst (0.669 ns) on
+  crossbar inputs of SRAM read data.
+* The router left 97 markers (17 shorts), lvs finds 16 shorts and drc 14
+  markers in four M5 and M6 rules in the deck's 1,101 of 5,504 windows, all
+  but one short at x = 555 and 715 um in the spine's centre.
 * The tile's own IR drop at the workload's load is not measured. Scaled
   from 0.33% at 25.7 mW it is about 0.85%, over the tile's 0.5% share.
 * The ratio is 2.99:1 against the specification's 3.5:1.

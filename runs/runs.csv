@@ -95,4 +95,8 @@ xattn_top_pass27_place,placement,-6.3,-17.0,15.0,,,,"make top-gds at 44a3915 (RT
 xattn_top_pass27_cts,clock tree,0.1,0.0,9.8,,,,"3,709 hold buffers; 91 branches balanced to 811.0 ps in three rounds (1,251 pads); 88 of 12,550 clock pins over 60 ps at SS, worst 204.4 ps at the write gate's first buffer"
 xattn_top_pass27_groute,global route,5.0,,-42.3,0,,,"second session: -93.1 ps before repair, -41.9 ps on the full route after the first repair, +5.0 ps after the second repair and the last balance on the final route (branches 869.3 to 916.2 ps, 66 pads); 14.60% of tracks"
 xattn_top_pass27_route,detailed route,-14.1,-25.7,-68.0,,128,277696,"make top-gds at a422048 from the global route stage, 12 threads: 43,990, 11,116, 9,485, 713 and 128 markers in 2 h 54 min, 31.5 GB; 18 shorts, all in the spine's centre; final stage per-corner SPEF, 309 slew pins; worst hold from scan_in into chain heads at FF"
-xattn_top_pass27_eco_repair,routed ECO repair,4.5,,2.0,,,,"make top-eco-gds at a422048 (flow of 44a3915): branches 818.9 to 917.9 ps on the extraction, rebalanced (47 pads removed, 32 added); repair +4.5 ps setup at SS, hold +13.3 ps at SS and +2.0 ps at FF on its estimate, 0 hold endpoints, 19 slew pins at SS; 3,515 nets touched; its route was running"
+xattn_top_pass27_eco_repair,routed ECO repair,4.5,,2.0,,,,"make top-eco-gds at a422048 (flow of 44a3915): branches 818.9 to 917.9 ps on the extraction, rebalanced (47 pads removed, 32 added); repair +4.5 ps setup at SS, hold +13.3 ps at SS and +2.0 ps at FF on its estimate, 0 hold endpoints, 19 slew pins at SS; 3,515 nets touched; routed in the run xattn_top_pass27_eco"
+xattn_top_pass27_eco,routed ECO,-136.2,-3608.0,-9.7,,97,,"make top-eco-gds at a422048 (flow of 44a3915): router 45,476 to 97 markers after iterations 0 to 7 in 3 h 05 min, 42.1 GB at most; final stage per-corner SPEF; the repair timed its new nets without wire parasitics (EST-0027), worst qry_data[56] through seven hold buffers"
+xattn_top_pass27_signoff,sign-off,-144.4,-4075.0,-2.1,,97,,"signoff run --record at 1b04173 on the routed ECO: SIGNOFF FAIL, 22 pass; ir stopped on bump points of an earlier floorplan; routing 97 markers (17 shorts), drc 14 markers in 4 rules (1,101 of 5,504 windows), lvs 16 shorts; setup at SS on 67 endpoints; hold -1.5 ps at FF; 116 slew pins at SS; clock slew 171.8 ps at TT on 21 pins; port skew met"
+xattn_top_pass27_checks,own checks,,,,,,,"at 1b04173 and 9ebc66b on the routed ECO: make top-check-floorplan-final fails only the aspect ratio (2.99:1), make check-targets PASS (51.6%, 11.61 um, SLVT 10.4%), make top-scan-shift PASS (17 chains, 6,339 cycles)"
+xattn_top_pass27_ir,sign-off ir,,,,,,,"signoff run --only ir at 8a78101 on the routed ECO, bump points of this pass's floorplan: VDD 2.06% (14.4 mV) met, VSS 2.58% (18.0 mV) against 2.5% at clock_south_east_0_1 (796.1, 143.1); 1 h 12 min"

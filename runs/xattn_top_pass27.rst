@@ -126,9 +126,104 @@ at FF 8 ps inside the 10 ps margin, and leaves 19 pins over the slew limit
 at SS. The extraction again reads the branches earlier than the global
 route stage's last balance did (818.9 against 869.3 ps at the earliest).
 
+Routed ECO, route and final stage
+---------------------------------
+
+The ECO's router left 45,476, 11,312, 9,691, 922, 177, 115, 97 and 97
+markers after iterations 0 to 7 (3 h 05 min, 42.1 GB at most), and the
+final stage extracted ``6_eco.odb`` and wrote ``6_final.*`` and the GDS
+(``eco.done`` and ``gds.done``). Its report (``6_final_timing.rpt``):
+
+::
+
+  worst slack max -136.2
+  tns max -3608.0
+  worst slack min -9.7
+
+The repair's estimate (+4.5 ps) did not hold. Each of its three repair
+steps logged ``EST-0027 no estimated parasitics. Using wire load models``:
+the ECO reads the routed extraction, and a net that the repair creates or
+changes has no parasitics in it, so the 345 slew buffers, 54 hold buffers
+and 2 delay cells were timed as if their wires had no resistance or
+capacitance. The worst path shows it: ``qry_data[56]`` enters at the
+south edge (474.1, 0) and its input buffer now drives a 108 um wire to the
+first of seven hold buffers and one slew buffer that the repair put in the
+path (125 ps for that stage, 1,954 ps arrival against 1,818 ps required).
+
+Sign-off
+--------
+
+``signoff run signoff/xattn_top.toml --record -j 8`` on the routed ECO's
+``6_final.odb`` and GDS, at ``1b04173`` (configuration as at ``5e68ee4``),
+took 5 h. It ended SIGNOFF FAIL, with ir failed and the rest open. Passing: lock, size, design, equiv,
+structure, bench, coverage, placement, rtl, gatesim, mutants, power,
+crossings, parasitics, corners, grid, constrained, exceptions, sdc and
+macros. Failing items:
+
+==========  ==================  ================================================
+check       item                reading
+==========  ==================  ================================================
+slack       setup/func/SS       -144.4 ps on 67 of 31,607 endpoints (4.075 ns in
+                                all); the worst five are ``qry_data`` and
+                                ``kv_valid`` into their ingress registers
+slack       hold/func/SS,       -2.1 ps on 1 endpoint, ``scan_in[10]`` into
+            hold/shift/SS       ``u_row_path.g_queue[9].u_queue.entry[25]``
+slack       hold/func/FF,       -1.5 ps on 1 endpoint, ``kv_data[35]`` into
+            hold/shift/FF       ``u_kv_ingress.kv_wdata[35]``
+clocks      slew/func/TT,       171.8 ps against 60 ps on 21 of 10,226 clock
+            slew/shift/TT       pins, the worst ``u_collector.g_lane[1].hold_data_q[114]``
+electrical  slew/func/SS, TT,   116, 47 and 34 pins over 0.32 ns; the worst
+            FF (and shift)      (0.669 ns at SS) is the crossbar AO221 input
+                                ``_62867_/B2`` on bank 2's ``exponent_word[9]``
+lvs         shorts              16 shorts, two of them to VSS and one to VDD,
+                                one between bank 1's ``read_data[173]`` and the
+                                crossbar's ``select[51]``
+drc         rule/M5.AUX.3,      4, 4, 2 and 4 markers in the deck's 1,101 of
+            M5.S.1, M5.S.2,     5,504 windows, at x = 555 and 715 um, in the
+            M6.S.1              spine's centre
+routing     rules and shorts    97 markers: 38 M5 and 40 M6 spacing (most
+                                between VDD and signal nets at x = 715.5 um),
+                                2 M5 end-of-line keep-out, 17 shorts (1 on M2,
+                                3 on M5 to the supplies, 13 on M6)
+ir          drop/VSS            2.58% against 2.5% (run of its own, below)
+==========  ==================  ================================================
+
+Port skew passes at every corner. In the slack check, setup in shift mode,
+hold at TT, recovery and removal, clock gating and pulse width pass. The ir
+check
+stopped with an error: the bump points of ``signoff/xattn_top.sources.toml``
+were written from an earlier pass's floorplan, and the die of this pass is
+narrower, so points lay on no strap. ``make top-power-sources`` wrote them
+again from this pass's floorplan (``8a78101``), and ``signoff run --only ir``
+on the same database then read 2.06% (14.4 mV) on VDD, met, and 2.58%
+(18.0 mV) on VSS against 2.5%, worst at the clock distribution buffer
+``clock_south_east_0_1`` at (796.1, 143.1) um (1 h 12 min). The
+twenty-sixth pass read 2.24% and 2.02% with the earlier points.
+
+Own checks
+----------
+
+* ``make top-check-floorplan-final`` on the ECO's ``6_final.odb``: fails
+  the aspect ratio (2.99:1) only. Its first run also failed the clock of
+  chains 0, 7, 8, 14 and 15, because 816 flops sit behind more than 32
+  cells of the tree (most of them balance pads) and the trace stopped at
+  32; with the bound at 256 (``9ebc66b``) every chain reads one clock.
+* ``make check-targets``: PASS, utilization 51.6%, channels 11.61 um, SLVT
+  share 10.4% of the top's standard cells.
+* ``make top-scan-shift``: PASS, 17 chains, 6,339 cycles, on the ECO's
+  netlist.
+* ``make flat-timing`` (both netlists and extractions, SS then FF) was
+  started on the routed ECO after the sign-off run and had not finished at
+  this commit; no flat figure of this pass is given here.
+
 Not run
 -------
 
-At the time of writing the routed ECO's route was running. Its route, its
-final stage and GDS, sign-off at the top, flat timing, scan shift and the
-target checks have not run on this pass.
+* Flat timing of this pass (running at this commit, see above).
+* ``make top-handoff``: the top's hand-off views were last built on the
+  second pass's database.
+* ``make power``: workload power was last run at ``56684e6``; the sign-off
+  ``power`` check of this pass reads 1,205.6 mW.
+* No ECO has run on the routed ECO's database, so the misses above stand
+  as the sign-off run read them. The next ECO needs wire parasitics on the
+  nets that its repair creates before it can be trusted at the ports.

@@ -13,7 +13,7 @@ collector, the valid/ready streams and the APB registers.
 
 ![Routed top, signal wires on M4 to M7](runs/xattn_top_routed.png)
 
-The picture is the routed top of the twenty-seventh pass before its ECO,
+The picture is the routed top of the twenty-seventh pass before its routed ECO,
 signal wires on M4 to M7 without the supply grid
 (`runs/xattn_top_pass27.rst`, drawn by `make top-picture-routed`): two rows
 of eight tiles (south row R0, north row MX) facing the spine, the 12 SRAM
@@ -34,22 +34,24 @@ which could hang the APB bus or answer an executed access with
 * `xattn_tile` (`runs/tile_score_bounds.rst`): routed to GDS with its views,
   whole sign-off SIGNOFF PASS (27 checks), setup +20.3 ps at SS and hold
   +10.1 ps at FF, die 148.66 x 100.17 um.
-* `xattn_top`: built by `make top-gds` with the flow of `44a3915`. The
-  tree reads setup +0.1 ps and hold +9.8 ps at SS on the placement
-  estimate, and the floorplan and scan check on the legalized placement
-  passes every item but the aspect ratio (2.99:1, listed). The global
-  route stage ends with 0 overflow. The detailed route leaves 128 router
-  markers (18 shorts), and its extraction reads setup -14.1 ps and hold
-  -68.0 ps. The routed ECO's repair reads setup +4.5 ps at SS and hold
-  +2.0 ps at FF on its estimate, with 19 pins over the slew limit at SS;
-  its route was running at this commit. Sign-off, flat timing and scan
-  shift have not run on this pass, so no top sign-off figure below comes
-  from it.
+* `xattn_top`: built by `make top-gds` and `make top-eco-gds` with the
+  flow of `44a3915`. The global route stage ends with 0 overflow, the
+  detailed route leaves 128 router markers, and the routed ECO's route 97.
+  The whole sign-off run of the routed ECO's database (at `1b04173`) ends
+  SIGNOFF FAIL: 22 checks pass, `ir` stopped on bump points written from
+  an earlier floorplan (run again alone with this pass's points, it reads
+  2.58% on VSS against 2.5%), and `routing`, `drc`, `lvs`, `slack`,
+  `clocks` and `electrical` are open. Each failing item has its row and
+  figure in `signoff/pending`.
+  The worst miss is setup, -144.4 ps at SS on 67 endpoints: the routed
+  ECO's repair timed the nets that it made without wire parasitics, so
+  its estimate (+4.5 ps) did not hold once the result was routed and
+  extracted. Hold misses by 2.1 ps on one endpoint, and port skew passes.
 
-The routed top of the RTL before the mends, the twenty-sixth pass, is the
-latest with sign-off figures (`runs/xattn_top_pass26_eco.rst`), and the top
-rows of the table below come from it. The routed ECO (`make top-eco`) is
-part of the flow and of `make signoff`, and runs on the new pass.
+The top rows of the table below come from that run unless they name
+another. The figures are those of commit `3c1d8dd` and the documents'
+commit after it; the top's database is that of `make top-eco-gds` with the
+flow of `44a3915`.
 
 ## Targets and measured results
 
@@ -65,23 +67,23 @@ part of the flow and of `make signoff`, and runs on the new pass.
 | tile clock insertion | about 150 ps | 219.4 ps at SS, 136.2 ps at FF; skew 43.3 ps | sign-off `clocks`, tile, same run |
 | tile utilization | 58% | 57.4% routed, die 148.66 x 100.17 um | sign-off, tile, same run |
 | tile slew | 0.32 ns | 0.295 ns worst, at FF | sign-off `electrical`, tile, same run |
-| top timing, extracted (sign-off `slack`) | slack not negative | twenty-sixth pass (routed, no ECO): setup -23.3 ps at SS (145 endpoints), hold -79.7 ps at SS (35), -69.8 ps at TT (117), -75.4 ps at FF (485) | `runs/xattn_top_pass26_eco.rst` |
-| top slew (sign-off `electrical`) | 0.32 ns | twenty-sixth pass (routed, no ECO): 153 pins over at SS, 60 at TT, 45 at FF | `runs/xattn_top_pass26_eco.rst` |
-| top port skew and clock slew (sign-off `clocks`) | 55.6 ps; 60 ps | twenty-sixth pass (routed, no ECO): port skew 129.3 ps at SS, 102.1 ps at TT, 86.6 ps at FF; clock slew 118.2 ps at TT on 77 of 10,226 pins | `runs/xattn_top_pass26_eco.rst` |
+| top timing, extracted (sign-off `slack`) | slack not negative | twenty-seventh pass (routed ECO): setup -144.4 ps at SS (67 endpoints, 4.075 ns in all), hold -2.1 ps at SS and -1.5 ps at FF (1 endpoint each), TT hold met | `runs/xattn_top_pass27.rst`, sign-off at `1b04173` |
+| top slew (sign-off `electrical`) | 0.32 ns | twenty-seventh pass (routed ECO): 116 pins over at SS, 47 at TT, 34 at FF, worst 0.669 ns | `runs/xattn_top_pass27.rst` |
+| top port skew and clock slew (sign-off `clocks`) | 55.6 ps; 60 ps | twenty-seventh pass (routed ECO): port skew met at every corner; clock slew 171.8 ps at TT on 21 of 10,226 pins | `runs/xattn_top_pass27.rst` |
 | clk_core skew over both levels | 100 ps | twenty-sixth pass (routed, no ECO): 162.2 ps at SS, 150.4 ps at FF | `make flat-timing`, `runs/xattn_top_pass25.rst`, `runs/xattn_top_pass26_eco.rst` |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.18% at its own sign-off load; top at the workload's load, twenty-sixth pass (routed, no ECO) 2.24% VDD and 2.02% VSS | sign-off `ir`, `runs/xattn_top_pass26_eco.rst`, `doc/integration.rst` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.18% at its own sign-off load; top at the workload's load, twenty-seventh pass (routed ECO) 2.06% VDD and 2.58% VSS | `signoff run --only ir`, `runs/xattn_top_pass27.rst`, `doc/integration.rst` |
 | top global route | 0 overflow | twenty-seventh pass 0, setup +5.0 ps and hold -42.3 ps at SS on the stage's estimate | `runs/xattn_top_pass27.rst` |
-| top routed | no router violation | twenty-seventh pass (no ECO) 128 markers (18 shorts); extraction setup -14.1 ps, hold -68.0 ps | `runs/xattn_top_pass27.rst` |
-| top whole sign-off | SIGNOFF PASS | eighteenth pass (RTL of `2733857`): 22 checks pass; `routing`, `slack`, `clocks`, `electrical`, `lvs`, `ir` and `drc` open | `runs/xattn_top_pass18_signoff.rst` |
-| top utilization | 52% | twenty-seventh pass 50.8% placed; twenty-sixth pass 51.5% routed | `make top-check-floorplan`, `make check-targets` |
-| top aspect ratio | about 3.5:1 | twenty-seventh pass 2.99:1 (die 1,270.57 x 424.71 um), a listed miss | `make top-check-floorplan` on the legalized placement |
-| channels between tiles | at most 12 um | twenty-seventh pass 11.61 um | `make top-check-floorplan` |
-| SLVT share | at most 32% per level | tile 15.8%; top 10.1% (twenty-sixth pass, routed) | `make check-targets` |
+| top routed | no router violation | twenty-seventh pass: 128 markers (18 shorts) after the detailed route, 97 (17 shorts) after the routed ECO | `runs/xattn_top_pass27.rst` |
+| top whole sign-off | SIGNOFF PASS | twenty-seventh pass (routed ECO): SIGNOFF FAIL, 22 checks pass; `ir` stopped (bump points of an earlier floorplan; rerun alone with new points: VSS 2.58% over 2.5%); `routing` (97 markers, 17 shorts), `drc` (14 markers in 4 rules), `lvs` (16 shorts), `slack`, `clocks` and `electrical` open | `runs/xattn_top_pass27.rst` |
+| top utilization | 52% | twenty-seventh pass 51.6% (routed ECO) | `make top-check-floorplan-final`, `make check-targets`, `runs/xattn_top_pass27.rst` |
+| top aspect ratio | about 3.5:1 | twenty-seventh pass 2.99:1 (die 1,270.57 x 424.71 um), a listed miss | `make top-check-floorplan-final` on the routed ECO's database |
+| channels between tiles | at most 12 um | twenty-seventh pass 11.61 um | `make top-check-floorplan-final` |
+| SLVT share | at most 32% per level | tile 15.8%; top 10.4% (twenty-seventh pass, routed ECO) | `make check-targets` |
 | power in the sustained workload | (recorded) | top 1,185.6 mW at TT, 1,694 mA per rail, of which 16 tiles 1,056.8 mW and SRAMs 54 mW | `make power` at `56684e6`, `runs/workload_power.rst` |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile M1-M6, pins on M6; top routed on M2-M7 with an M7-M9 grid | sign-off `routing` |
 | bench coverage | 90% lines and branches | tile 99.2% and 99.1%; top 99.3% and 98.7% | sign-off `coverage` in CI at `5e68ee4` |
 | mutants caught | 85% of 30, 70% of 20 control | tile 29 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | sign-off `mutants` in CI at `5e68ee4`, `runs/top_mutants.rst` |
-| top scan shift | every chain shifts | twenty-sixth pass PASS, 17 chains, 6,339 cycles | `make top-scan-shift` |
+| top scan shift | every chain shifts | twenty-seventh pass (routed ECO) PASS, 17 chains, 6,339 cycles | `make top-scan-shift` |
 
 ## What is closed and what is open
 
@@ -104,13 +106,18 @@ Closed at this commit:
   (`make flat-timing`), utilization, channels and SLVT share
   (`make check-targets`), and the floorplan and scan targets
   (`make tile-check-floorplan` in CI on the tile's global placement,
-  `make top-check-floorplan` on the top's legalized placement and, in
-  `make signoff`, on the routed ECO's database).
+  `make top-check-floorplan` on the top's legalized placement and
+  `make top-check-floorplan-final` in `make signoff` on the routed ECO's
+  database, which on the twenty-seventh pass fails only the listed aspect
+  ratio).
 * `make signoff` builds both levels from the checkout to GDS, runs the
   top's routed ECO, builds the hand-off views and runs both sign-off runs
   and every own check.
 * Top sign-off's function checks: lock, design, bench, coverage and
-  mutants pass, in CI at `5e68ee4`.
+  mutants pass, in CI at `5e68ee4` and in the twenty-seventh pass's whole
+  run, with size, equiv, structure, placement, rtl, gatesim, power,
+  crossings, parasitics, corners, grid, constrained, exceptions, sdc and
+  macros.
 * Hand-off views (`make handoff`, `runs/handoff_views.rst`): the tile's are
   rebuilt from the present tile; the top's were last built on the second
   pass's database. Workload power (`make power`, last run at `56684e6`, on
@@ -118,26 +125,30 @@ Closed at this commit:
 
 Open:
 
-* The top is not signed off, and no sign-off run has read a top laid out
-  from the present RTL. On the twenty-sixth pass (RTL before the mends,
-  routed, no ECO) `slack`, `electrical` and `clocks` fail as the table
-  gives, `routing`, `drc` and `lvs` did not run, and `ir` passes; the
-  causes read on it are in its run record. `signoff/pending` holds the
-  open items with their figures, still by whole check and partly from
-  earlier passes, until the new pass's sign-off run gives each failing
-  item its own row.
-* The routed ECO has not completed a run since it keeps the route's
-  guides and stops its router at iteration 7; on the twenty-seventh pass
-  its route was running at this commit.
+* The top is not signed off. The sign-off run of the twenty-seventh
+  pass's routed ECO (`runs/xattn_top_pass27.rst`) leaves `routing`, `drc`,
+  `lvs`, `slack`, `clocks` and `electrical` open, and `signoff/pending`
+  holds one row for each failing item with its figure from that run. The
+  largest miss is setup at SS (-144.4 ps): the routed ECO's repair times
+  the nets it creates without wire parasitics (EST-0027 in its log), so
+  its hold and slew buffers cost more once routed than it allowed for.
+  The markers, shorts and DRC markers lie at x = 555 and 715 um in the
+  spine's centre.
+* Static IR drop on VSS is 2.58% against 2.5% at a clock distribution
+  buffer (VDD 2.06%), read by `signoff run --only ir` with bump points
+  written from this pass's floorplan (listed).
+* Flat timing of both levels (`make flat-timing`) has not completed on
+  the twenty-seventh pass; the skew figures in the table and the
+  `flat-timing` row of `signoff/pending` are the twenty-sixth pass's.
 * A build of the top from the checkout takes about 3 hours to the end of
   its global route stage here, then 3 hours of detailed route and final
   stage (twenty-seventh pass), about 3.5 hours of routed ECO and about
   3 hours of sign-off, more than one session on this machine.
 * The other clock-domain crossings of the APB handshake are argued free of
   the stale-reset pattern (commit `71ff9ae`), not proved.
-* At the workload load the two levels would drop about 3.1% (the top's
-  2.24% and the tile's scaled 0.85%), over the specification's 3%, an
-  estimate that no run has measured (`doc/integration.rst`, Supplies).
+* At the workload load the two levels would drop about 3.4% (the top's
+  2.58% on VSS and the tile's scaled 0.85%), over the specification's 3%,
+  an estimate that no run has measured (`doc/integration.rst`, Supplies).
 * The top's aspect ratio is 2.99:1 against 3.5:1 (Specification, Top
   outline), listed in `signoff/pending` under `top-check-floorplan:aspect`.
 * Control mutants 92, 94 and 105 survive and are argued equivalent, not
