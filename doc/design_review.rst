@@ -201,7 +201,8 @@ README.
        runs/xattn_top_pass8.rst). Routed and flat-timed at SS, the
        eighteenth pass reads +225.1 ps, the twenty-fourth +218.3 ps and
        the twenty-sixth +201.0 ps (runs/xattn_top_pass18_signoff.rst,
-       runs/xattn_top_pass24.rst, runs/xattn_top_pass25.rst)
+       runs/xattn_top_pass24.rst, runs/xattn_top_pass25.rst); the
+       twenty-seventh pass's routed ECO +199.6 ps (runs/xattn_top_pass27.rst)
 
    * - DR-15
      - A clock trunk from the south edge along the spine leaves about 490 ps
@@ -230,7 +231,10 @@ README.
        to 1,097.5 ps on the twenty-fifth; its clock branches still move by
        up to 85 ps between two global routes. Routed and flat-timed at SS
        it reads 162.2 ps of skew, top flops 767.5 to 1,010.8 ps, and the
-       request path +110.4 ps (runs/xattn_top_pass25.rst)
+       request path +110.4 ps (runs/xattn_top_pass25.rst). The
+       twenty-seventh pass's routed ECO reads 129.4 ps at SS, tile flops
+       838.7 to 902.8 ps and top flops 850.3 to 949.9 ps, and the request
+       path +68.7 ps (runs/xattn_top_pass27.rst)
 
    * - DR-16
      - After a reset or K/V clear, a framing rule that drops beats up to the

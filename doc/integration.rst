@@ -273,9 +273,9 @@ mended RTL"), unless a line names another run:
   Hold misses by 2.1 ps at SS and 1.5 ps at FF, one endpoint each.
 * Port skew is met at every corner. Clock slew is 171.8 ps at TT against
   60 ps on 21 of 10,226 clock pins.
-* Flat skew of ``clk_core`` over both levels is 162.2 ps at SS and
-  150.4 ps at FF against 100 ps on the twenty-sixth pass (routed, no ECO);
-  the twenty-seventh pass has not been flat-timed.
+* Flat skew of ``clk_core`` over both levels is 129.4 ps at SS against
+  100 ps (tile flops 838.7 to 902.8 ps, top flops 850.3 to 949.9 ps), and
+  flat setup -134.1 ps, hold -8.1 ps.
 * Static IR drop on VSS is 2.58% against 2.5% (VDD 2.06%) at the
   workload's load.
 * 116 pins are over the 0.32 ns slew limit at SS, the worst (0.669 ns) on

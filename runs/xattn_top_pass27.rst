@@ -212,14 +212,25 @@ Own checks
   share 10.4% of the top's standard cells.
 * ``make top-scan-shift``: PASS, 17 chains, 6,339 cycles, on the ECO's
   netlist.
-* ``make flat-timing`` (both netlists and extractions, SS then FF) was
-  started on the routed ECO after the sign-off run and had not finished at
-  this commit; no flat figure of this pass is given here.
+* ``make flat-timing`` on the routed ECO, both netlists and extractions
+  (``build/checks/flat/ss.log``, 1,110 s, 15.5 GB), FLAT TIMING FAIL at SS:
+
+  ::
+
+    setup_wns_ps                     -134.1   (61 endpoints)
+    hold_wns_ps                      -8.1     (2 endpoints)
+    dr14_setup_slack_ps              199.6
+    dr15_setup_slack_ps              68.7
+    tile_latency_min_ps / max        838.7 / 902.8
+    top_latency_min_ps / max         850.3 / 949.9
+    skew_setup_ps                    129.4    (limit 100)
+    skew_hold_ps                     -234.8   (limit 100)
+
+  The FF run was started after it and had not finished at this commit.
 
 Not run
 -------
 
-* Flat timing of this pass (running at this commit, see above).
 * ``make top-handoff``: the top's hand-off views were last built on the
   second pass's database.
 * ``make power``: workload power was last run at ``56684e6``; the sign-off

@@ -70,7 +70,7 @@ flow of `44a3915`.
 | top timing, extracted (sign-off `slack`) | slack not negative | twenty-seventh pass (routed ECO): setup -144.4 ps at SS (67 endpoints, 4.075 ns in all), hold -2.1 ps at SS and -1.5 ps at FF (1 endpoint each), TT hold met | `runs/xattn_top_pass27.rst`, sign-off at `1b04173` |
 | top slew (sign-off `electrical`) | 0.32 ns | twenty-seventh pass (routed ECO): 116 pins over at SS, 47 at TT, 34 at FF, worst 0.669 ns | `runs/xattn_top_pass27.rst` |
 | top port skew and clock slew (sign-off `clocks`) | 55.6 ps; 60 ps | twenty-seventh pass (routed ECO): port skew met at every corner; clock slew 171.8 ps at TT on 21 of 10,226 pins | `runs/xattn_top_pass27.rst` |
-| clk_core skew over both levels | 100 ps | twenty-sixth pass (routed, no ECO): 162.2 ps at SS, 150.4 ps at FF | `make flat-timing`, `runs/xattn_top_pass25.rst`, `runs/xattn_top_pass26_eco.rst` |
+| clk_core skew over both levels | 100 ps | twenty-seventh pass (routed ECO) at SS: 129.4 ps for setup, -234.8 ps for hold; flat setup -134.1 ps, hold -8.1 ps | `make flat-timing`, `runs/xattn_top_pass27.rst` |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.18% at its own sign-off load; top at the workload's load, twenty-seventh pass (routed ECO) 2.06% VDD and 2.58% VSS | `signoff run --only ir`, `runs/xattn_top_pass27.rst`, `doc/integration.rst` |
 | top global route | 0 overflow | twenty-seventh pass 0, setup +5.0 ps and hold -42.3 ps at SS on the stage's estimate | `runs/xattn_top_pass27.rst` |
 | top routed | no router violation | twenty-seventh pass: 128 markers (18 shorts) after the detailed route, 97 (17 shorts) after the routed ECO | `runs/xattn_top_pass27.rst` |
@@ -137,9 +137,10 @@ Open:
 * Static IR drop on VSS is 2.58% against 2.5% at a clock distribution
   buffer (VDD 2.06%), read by `signoff run --only ir` with bump points
   written from this pass's floorplan (listed).
-* Flat timing of both levels (`make flat-timing`) has not completed on
-  the twenty-seventh pass; the skew figures in the table and the
-  `flat-timing` row of `signoff/pending` are the twenty-sixth pass's.
+* Flat timing of both levels fails at SS on the twenty-seventh pass:
+  setup -134.1 ps, hold -8.1 ps, and `clk_core` skew over both levels
+  129.4 ps for setup against 100 ps (listed under `flat-timing`).
+  The FF run was not finished at this commit.
 * A build of the top from the checkout takes about 3 hours to the end of
   its global route stage here, then 3 hours of detailed route and final
   stage (twenty-seventh pass), about 3.5 hours of routed ECO and about
@@ -167,9 +168,9 @@ lanes, the four-state reset check, the tile flow through global placement
 with its constraint, macro, supply, floorplan and scan checks, and
 `signoff run --early` on the placed tile and the synthesized top. CI does
 not place the top, so the top's floorplan check runs in `make signoff`.
-CI passed on clean clones of `b08caca` in 25 minutes and of `5e68ee4` in 21
-minutes, beside the top's global route on 12 threads; the commits after
-`5e68ee4` change only documents and run records.
+CI passed on clean clones of `5e68ee4` in 21 minutes and of `3c1d8dd` in 22
+minutes, beside flat timing and an ir run; the commits after `3c1d8dd`
+change only documents, run records and pending rows.
 
 | target | what it does |
 |---|---|
