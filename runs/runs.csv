@@ -100,4 +100,4 @@ xattn_top_pass27_eco,routed ECO,-136.2,-3608.0,-9.7,,97,,"make top-eco-gds at a4
 xattn_top_pass27_signoff,sign-off,-144.4,-4075.0,-2.1,,97,,"signoff run --record at 1b04173 on the routed ECO: SIGNOFF FAIL, 22 pass; ir stopped on bump points of an earlier floorplan; routing 97 markers (17 shorts), drc 14 markers in 4 rules (1,101 of 5,504 windows), lvs 16 shorts; setup at SS on 67 endpoints; hold -1.5 ps at FF; 116 slew pins at SS; clock slew 171.8 ps at TT on 21 pins; port skew met"
 xattn_top_pass27_checks,own checks,,,,,,,"at 1b04173 and 9ebc66b on the routed ECO: make top-check-floorplan-final fails only the aspect ratio (2.99:1), make check-targets PASS (51.6%, 11.61 um, SLVT 10.4%), make top-scan-shift PASS (17 chains, 6,339 cycles)"
 xattn_top_pass27_ir,sign-off ir,,,,,,,"signoff run --only ir at 8a78101 on the routed ECO, bump points of this pass's floorplan: VDD 2.06% (14.4 mV) met, VSS 2.58% (18.0 mV) against 2.5% at clock_south_east_0_1 (796.1, 143.1); 1 h 12 min"
-xattn_top_pass27_flat_ss,own checks,-134.1,,-8.1,,,,"make flat-timing-ss at 40ed0a6 on the routed ECO: 61 setup and 2 hold endpoints; clk_core skew 129.4 ps (setup) and -234.8 ps (hold), tile flops 838.7 to 902.8 ps, top flops 850.3 to 949.9 ps; DR-14 +199.6 ps, DR-15 +68.7 ps; 1,110 s, 15.5 GB"
+xattn_top_pass27_flat_ss,own checks,-134.1,,-8.1,,,,"make flat-timing-ss at 8a78101 on the routed ECO: 61 setup and 2 hold endpoints; clk_core skew 129.4 ps (setup) and -234.8 ps (hold), tile flops 838.7 to 902.8 ps, top flops 850.3 to 949.9 ps; DR-14 +199.6 ps, DR-15 +68.7 ps; 1,110 s, 15.5 GB"
