@@ -275,7 +275,7 @@ mended RTL"), unless a line names another run:
   60 ps on 21 of 10,226 clock pins.
 * Flat skew of ``clk_core`` over both levels is 129.4 ps at SS against
   100 ps (tile flops 838.7 to 902.8 ps, top flops 850.3 to 949.9 ps), and
-  flat setup -134.1 ps, hold -8.1 ps.
+  flat setup -134.1 ps, hold -8.1 ps; at FF 123.7 ps, hold -10.4 ps.
 * Static IR drop on VSS is 2.58% against 2.5% (VDD 2.06%) at the
   workload's load.
 * 116 pins are over the 0.32 ns slew limit at SS, the worst (0.669 ns) on

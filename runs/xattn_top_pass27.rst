@@ -226,7 +226,9 @@ Own checks
     skew_setup_ps                    129.4    (limit 100)
     skew_hold_ps                     -234.8   (limit 100)
 
-  The FF run was started after it and had not finished at this commit.
+  At FF (1,062 s, 15.8 GB) it fails hold and skew: setup +163.6 ps, hold
+  -10.4 ps on 12 endpoints, skew 123.7 ps for setup and -167.4 ps for
+  hold, tile flops 571.7 to 636.8 ps, top flops 580.4 to 665.4 ps.
 
 Not run
 -------

@@ -70,7 +70,7 @@ flow of `44a3915`.
 | top timing, extracted (sign-off `slack`) | slack not negative | twenty-seventh pass (routed ECO): setup -144.4 ps at SS (67 endpoints, 4.075 ns in all), hold -2.1 ps at SS and -1.5 ps at FF (1 endpoint each), TT hold met | `runs/xattn_top_pass27.rst`, sign-off at `1b04173` |
 | top slew (sign-off `electrical`) | 0.32 ns | twenty-seventh pass (routed ECO): 116 pins over at SS, 47 at TT, 34 at FF, worst 0.669 ns | `runs/xattn_top_pass27.rst` |
 | top port skew and clock slew (sign-off `clocks`) | 55.6 ps; 60 ps | twenty-seventh pass (routed ECO): port skew met at every corner; clock slew 171.8 ps at TT on 21 of 10,226 pins | `runs/xattn_top_pass27.rst` |
-| clk_core skew over both levels | 100 ps | twenty-seventh pass (routed ECO) at SS: 129.4 ps for setup, -234.8 ps for hold; flat setup -134.1 ps, hold -8.1 ps | `make flat-timing`, `runs/xattn_top_pass27.rst` |
+| clk_core skew over both levels | 100 ps | twenty-seventh pass (routed ECO): 129.4 ps at SS and 123.7 ps at FF for setup; flat setup -134.1 ps at SS, hold -8.1 ps at SS and -10.4 ps at FF | `make flat-timing`, `runs/xattn_top_pass27.rst` |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.18% at its own sign-off load; top at the workload's load, twenty-seventh pass (routed ECO) 2.06% VDD and 2.58% VSS | `signoff run --only ir`, `runs/xattn_top_pass27.rst`, `doc/integration.rst` |
 | top global route | 0 overflow | twenty-seventh pass 0, setup +5.0 ps and hold -42.3 ps at SS on the stage's estimate | `runs/xattn_top_pass27.rst` |
 | top routed | no router violation | twenty-seventh pass: 128 markers (18 shorts) after the detailed route, 97 (17 shorts) after the routed ECO | `runs/xattn_top_pass27.rst` |
@@ -140,7 +140,7 @@ Open:
 * Flat timing of both levels fails at SS on the twenty-seventh pass:
   setup -134.1 ps, hold -8.1 ps, and `clk_core` skew over both levels
   129.4 ps for setup against 100 ps (listed under `flat-timing`).
-  The FF run was not finished at this commit.
+  At FF hold misses by 10.4 ps on 12 endpoints and the skew is 123.7 ps.
 * A build of the top from the checkout takes about 3 hours to the end of
   its global route stage here, then 3 hours of detailed route and final
   stage (twenty-seventh pass), about 3.5 hours of routed ECO and about
