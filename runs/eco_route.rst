@@ -19,6 +19,18 @@ net is routed again:
   (``groute_balance.tcl``) once more on the routed extraction: pads
   (``clock_pad_eco_*``) are added to early branches and taken from late
   ones, toward the median branch arrival
+- the route guides of every signal net kept, and ``odb::dbWire_destroy``
+  on every signal net, so that ``repair_timing`` does not take the design
+  for routed and look for its changed nets in a global route that the
+  session does not hold
+- ``est::set_parasitics_src placement``: the extraction stays on every net,
+  and each net that a repair step creates or changes gets a placement
+  estimate (Steiner tree, wire RC of ``setRC.tcl``); the nets that the
+  balance changed are estimated by ``est::estimate_parasitic_net``
+- after the balance and after each repair step, a check that stops the run
+  when no parasitics source is set (FLW-0969, the case that logs EST-0027)
+  or when a driver that the extraction annotates has no parasitics
+  (FLW-0970), read from ``report_parasitic_annotation -report_unannotated``
 - ``repair_design`` with the flow's 20% slew and capacitance margins, with
   ``test_mode`` released from its case analysis at the top, as at global
   route
@@ -29,10 +41,11 @@ net is routed again:
   15 ps in the tile), then an ``HB1xp67`` delay cell by ``insert_buffer``
   in front of each endpoint that is still negative (RSZ-0064)
 - ``detailed_placement`` with every unchanged cell ``LOCKED``, and
-  ``PLACED`` again after it
-- ``odb::dbWire_destroy`` on every signal net, the global route stage's
-  routing layers (``groute_pre.tcl`` at the top), ``pin_access`` and one
-  ``global_route`` of every net with the flow's settings
+  ``PLACED`` again after it; every touched net is estimated again where
+  its cells now stand, and checked as above, before the report
+- the global route stage's routing layers (``groute_pre.tcl`` at the top),
+  ``pin_access`` and one ``global_route`` of every net with the flow's
+  settings, after which every untouched net gets back its kept guides
 - ``detailed_route`` (at the top with ten passes after the first), again
   after destroying the wire of any net named in a DRT-1231 error
 - filler cells, ``global_connect`` and ``6_eco.odb`` with its SDC
@@ -44,9 +57,10 @@ every net with a guide again in any case, and on the top that version
 stalled at 14,747 markers (run record "Top, eighteenth pass: routed ECO and
 sign-off"), so every net is now routed again from one global route.
 
-New and changed nets have no parasitics until the final stage extracts them
-(EST-0027, wire load models), so the figures after repair are optimistic by
-the wire of the new nets. Both trials ran with nice, an OOM score of 1000 and
+The trials below, and every routed ECO up to the twenty-seventh pass, ran
+before the script gave new and changed nets parasitics: such a net had none
+until the final stage extracted it (EST-0027, wire load models), so their
+figures after repair are optimistic by the wire of the new nets. Both trials ran with nice, an OOM score of 1000 and
 4 threads.
 
 Tile

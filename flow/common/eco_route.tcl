@@ -27,6 +27,71 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# PARASITICS OF THE NETS THAT THE ECO MAKES OR CHANGES
+# The extraction annotates every net as routed. A net that the balance or the
+# repair creates or changes gets a placement estimate (its Steiner tree with
+# the wire RC of setRC.tcl) beside the extraction of the rest: the repair
+# steps estimate each net that they invalidate from the placement source, and
+# the script estimates the nets that it changes itself. Without a source the
+# repair times such nets with no wire at all (EST-0027).
+#
+# A driver that the extraction leaves unannotated (dummy clock loads, a port
+# held constant) is recorded here, and any other driver without parasitics
+# after a step stops the run.
+proc unannotated_drivers {} {
+  set path $::env(OBJECTS_DIR)/eco_unannotated.txt
+  report_parasitic_annotation -report_unannotated > $path
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set drivers {}
+  set sections 0
+  foreach line $lines {
+    if {[regexp {^Found [0-9]+ (partially )?unannotated drivers\.$} $line]} {
+      incr sections
+    } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+      lappend drivers $driver
+    } elseif {$sections == 2 && [regexp {^  \S+$} $line]} {
+      # a load without parasitics, listed under its partially annotated driver
+    } elseif {[string trim $line] ne ""} {
+      utl::error FLW 966 "ECO: unparsed line in the parasitic annotation report: $line"
+    }
+  }
+  if {$sections != 2} {
+    utl::error FLW 967 "ECO: the parasitic annotation report has $sections of its 2 sections."
+  }
+  return [lsort -unique $drivers]
+}
+
+set extraction_unannotated [unannotated_drivers]
+utl::info FLW 968 "ECO: [llength $extraction_unannotated] drivers without parasitics in the extraction."
+
+proc check_parasitics {step} {
+  if {![est::have_estimated_parasitics]} {
+    utl::error FLW 969 "ECO $step: no parasitics source, so new and changed nets are timed without wires (EST-0027)."
+  }
+  set missing {}
+  foreach driver [unannotated_drivers] {
+    if {[lsearch -sorted -exact $::extraction_unannotated $driver] < 0} {
+      lappend missing $driver
+    }
+  }
+  if {[llength $missing] > 0} {
+    utl::error FLW 970 "ECO $step: [llength $missing] drivers without parasitics, first [lrange $missing 0 4]."
+  }
+  utl::info FLW 965 "ECO $step: every driver that the extraction annotates has parasitics."
+}
+
+proc estimate_nets {nets} {
+  foreach name [dict keys $nets] {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      utl::error FLW 964 "ECO: net $name is not in the timing graph."
+    }
+    est::estimate_parasitic_net $net
+  }
+}
+
 # REPORT
 set eco_report $::env(REPORTS_DIR)/6_eco.rpt
 set report_file [open $eco_report w]
@@ -90,6 +155,33 @@ foreach inst [$block getInsts] {
   dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# A net counts as touched when its pins changed or one of its cells moved or
+# was resized.
+proc touched_nets {} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::routed_cells $name]} {
+      lassign [dict get $::routed_cells $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $::routed_pins $name] && [dict get $::routed_pins $name] eq [net_pins $net]} continue
+    dict set touched $name $net
+  }
+  return $touched
+}
+
 # CLOCK BALANCE ON THE EXTRACTION
 # The branches were balanced on the global route, and the extracted route
 # moves them again (the eighteenth pass spread from 845 to 909 ps). Where the
@@ -104,6 +196,48 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_BALANCE]} {
 }
 
 # REPAIR
+# The wires are removed here rather than before the global route below:
+# repair_timing takes a routed design's parasitics from its detailed route
+# and estimates a changed net from the global route, which this session does
+# not hold, so the nets would go without parasitics. Unrouted, the design
+# keeps the placement source set here. The guides of the route are kept
+# first, for the route below.
+set routed_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  if {[llength $guides] > 0} {
+    dict set routed_guides [$net getName] $guides
+  }
+}
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    destroy_wire $net
+  }
+}
+# The estimator sets itself up on the block only in estimate_parasitics,
+# which with the placement source would replace the extraction of every net.
+# Its detailed_routing source sets it up and estimates nothing, and the
+# placement source is set after it.
+est::estimate_parasitics_cmd detailed_routing ""
+est::set_parasitics_src placement
+set balanced [touched_nets]
+estimate_nets $balanced
+utl::info FLW 963 "ECO: [dict size $balanced] nets changed by the balance estimated."
+check_parasitics balance
+
 source $::env(COMMON_FLOW)/port_nets.tcl
 utl::info FLW 989 "ECO: [keep_port_nets 1] port nets kept out of the repair."
 
@@ -118,11 +252,14 @@ repair_design_helper
 if {[llength $free_ports]} {
   set_case_analysis 0 $free_ports
 }
+check_parasitics slew
 
 # Setup comes before hold, so that the hold repair keeps what it gained.
 repair_timing_helper -setup
+check_parasitics setup
 eco_report setup
 repair_timing_helper -hold
+check_parasitics hold
 
 # repair_timing can leave a few hold endpoints behind (RSZ-0064). Each gets
 # a delay cell in front of its pin, with names of our own, so that they can
@@ -141,6 +278,7 @@ foreach round {1 2 3} {
   }
 }
 utl::info FLW 972 "ECO: $added delay cells in front of leftover hold endpoints."
+check_parasitics delay
 
 keep_port_nets 0
 
@@ -162,6 +300,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# The placement moved new and resized cells, so every net that the ECO
+# touched is estimated again where its cells now stand.
+estimate_nets [touched_nets]
+check_parasitics placement
 eco_report repair
 
 if {[env_var_equals ECO_SKIP_ROUTE 1]} {
@@ -170,28 +312,7 @@ if {[env_var_equals ECO_SKIP_ROUTE 1]} {
 }
 
 # NETS THAT THE REPAIR TOUCHED
-# A net counts as touched when its pins changed or one of its cells moved or
-# was resized. The count goes to the report.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed_cells $name]} {
-    lassign [dict get $routed_cells $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq [net_pins $net]} continue
-  dict set touched $name $net
-}
+set touched [touched_nets]
 utl::info FLW 974 "ECO: [dict size $touched] nets touched by the repair."
 
 # GLOBAL ROUTE OF EVERY NET, GUIDES OF THE ROUTE KEPT
@@ -200,8 +321,9 @@ utl::info FLW 974 "ECO: [dict size $touched] nets touched by the repair."
 # the router's track assignment counted as many wires as on the flow's own
 # route, and after an incremental global route of the touched nets alone it
 # stalled at 14,747 markers after five iterations, where the flow's own
-# route of the same design reached 104. Every signal wire is removed, and
-# the design is routed globally again with the flow's settings.
+# route of the same design reached 104. So every signal wire is removed
+# (before the repair, above), and the design is routed globally again with
+# the flow's settings.
 #
 # That global route chose the clock distribution's layers anew, and the
 # balance made on the extraction above did not hold: on the twenty-sixth
@@ -211,28 +333,14 @@ utl::info FLW 974 "ECO: [dict size $touched] nets touched by the repair."
 # back the guides that the routed database was routed on, and only the
 # touched nets keep the new route's guides. The detailed router then lays
 # the clock and every untouched net along the same guides as before.
-proc destroy_wire {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
 set kept_guides [dict create]
 set kept_count 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-      [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  if {[llength $guides] > 0} {
-    dict set kept_guides [$net getName] $guides
-    incr kept_count [llength $guides]
-  }
+dict for {name guides} $routed_guides {
+  if {[dict exists $touched $name]} continue
+  dict set kept_guides $name $guides
+  incr kept_count [llength $guides]
 }
+unset routed_guides
 if {[dict size $kept_guides] == 0} {
   utl::error FLW 977 "ECO: the routed database holds no route guides to keep."
 }
@@ -258,11 +366,6 @@ proc restore_guides {} {
   utl::info FLW 980 "ECO: $restored route guides of untouched nets restored."
 }
 
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    destroy_wire $net
-  }
-}
 if {[env_var_exists_and_non_empty ECO_ROUTE_LAYERS_TCL]} {
   source $::env(ECO_ROUTE_LAYERS_TCL)
 }
