@@ -336,7 +336,8 @@ utl::info FLW 974 "ECO: [dict size $touched] nets touched by the repair."
 set kept_guides [dict create]
 set kept_count 0
 dict for {name guides} $routed_guides {
-  if {[dict exists $touched $name]} continue
+  # A net that the repair removed (a buffer taken out) has no guides to keep.
+  if {[dict exists $touched $name] || [$block findNet $name] eq "NULL"} continue
   dict set kept_guides $name $guides
   incr kept_count [llength $guides]
 }
