@@ -270,7 +270,8 @@ mended RTL"), unless a line names another run:
 * Setup misses by 144.4 ps at SS on 67 endpoints, the worst from
   ``qry_data`` and ``kv_valid`` into their ingress registers, where the
   routed ECO's hold and slew buffers were timed without wire parasitics.
-  Hold misses by 2.1 ps at SS and 1.5 ps at FF, one endpoint each.
+  The ECO script now estimates those nets; the layout from it is not yet
+  signed off. Hold misses by 2.1 ps at SS and 1.5 ps at FF, one endpoint each.
 * Port skew is met at every corner. Clock slew is 171.8 ps at TT against
   60 ps on 21 of 10,226 clock pins.
 * Flat skew of ``clk_core`` over both levels is 129.4 ps at SS against

@@ -47,11 +47,19 @@ which could hang the APB bus or answer an executed access with
   ECO's repair timed the nets that it made without wire parasitics, so
   its estimate (+4.5 ps) did not hold once the result was routed and
   extracted. Hold misses by 2.1 ps on one endpoint, and port skew passes.
+* The routed ECO's script now gives every net that its repair creates or
+  changes a placement estimate beside the extraction of the rest, and
+  stops where such a net has no parasitics (`19db1b1`, `4c6c2f0`; seen to
+  stop the script as it stood). The ECO runs again on the same routed
+  database (`runs/xattn_top_pass27_eco2.rst`): its repair reads setup
+  +4.9 ps and hold +14.3 ps at SS on that estimate. Its route, extraction,
+  own checks and sign-off had not ended at this commit, so the figures
+  above and in `signoff/pending` remain those of the first ECO.
 
-The top rows of the table below come from that run unless they name
-another. The figures are those of commit `3c1d8dd` and the documents'
-commit after it; the top's database is that of `make top-eco-gds` with the
-flow of `44a3915`.
+The top rows of the table below come from the first ECO's sign-off run
+unless they name another. The figures are those of commit `3c1d8dd` and
+the documents' commits after it; the top's database is that of `make
+top-eco-gds` with the flow of `44a3915`.
 
 ## Targets and measured results
 
@@ -129,9 +137,11 @@ Open:
   pass's routed ECO (`runs/xattn_top_pass27.rst`) leaves `routing`, `drc`,
   `lvs`, `slack`, `clocks` and `electrical` open, and `signoff/pending`
   holds one row for each failing item with its figure from that run. The
-  largest miss is setup at SS (-144.4 ps): the routed ECO's repair times
-  the nets it creates without wire parasitics (EST-0027 in its log), so
-  its hold and slew buffers cost more once routed than it allowed for.
+  largest miss is setup at SS (-144.4 ps): that ECO's repair timed the
+  nets it created without wire parasitics (EST-0027 in its log), so its
+  hold and slew buffers cost more once routed than it allowed for. The
+  script is mended, and the layout from it is not yet routed to the end
+  or signed off.
   The markers, shorts and DRC markers lie at x = 555 and 715 um in the
   spine's centre.
 * Static IR drop on VSS is 2.58% against 2.5% at a clock distribution
@@ -168,9 +178,9 @@ lanes, the four-state reset check, the tile flow through global placement
 with its constraint, macro, supply, floorplan and scan checks, and
 `signoff run --early` on the placed tile and the synthesized top. CI does
 not place the top, so the top's floorplan check runs in `make signoff`.
-CI passed on clean clones of `5e68ee4` in 21 minutes and of `3c1d8dd` in 22
-minutes, beside flat timing and an ir run; the commits after `3c1d8dd`
-change only documents, run records and pending rows.
+CI passed on clean clones of `5e68ee4` in 21 minutes, `3c1d8dd` in 22 and `4c6c2f0` in
+26 minutes, beside the routed ECO's global route; the commits after
+`4c6c2f0` change only documents and run records.
 
 | target | what it does |
 |---|---|
