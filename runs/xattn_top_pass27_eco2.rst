@@ -69,8 +69,9 @@ Route and what has not run
 --------------------------
 
 The ECO's detailed route started at about 19:15 on 12 threads and left
-44,904 markers after its first pass (about 1 h 27 min, 36 GB), where the
-first ECO left 45,476. At this commit the route, the final stage's
+44,904 markers after its first pass and 11,272 after its second (at
+about 22:14, 39 GB at most), where the first ECO left 45,476 and
+11,312. At this commit the route, the final stage's
 extraction and report, the GDS, flat timing, scan shift, the floorplan
 check and the top's sign-off had not ended on this ECO, so every top
 figure of the README and ``signoff/pending`` is still that of the first
