@@ -103,3 +103,4 @@ xattn_top_pass27_ir,sign-off ir,,,,,,,"signoff run --only ir at 8a78101 on the r
 xattn_top_pass27_flat_ss,own checks,-134.1,,-8.1,,,,"make flat-timing-ss at 8a78101 on the routed ECO: 61 setup and 2 hold endpoints; clk_core skew 129.4 ps (setup) and -234.8 ps (hold), tile flops 838.7 to 902.8 ps, top flops 850.3 to 949.9 ps; DR-14 +199.6 ps, DR-15 +68.7 ps; 1,110 s, 15.5 GB"
 xattn_top_pass27_flat_ff,own checks,163.6,,-10.4,,,,"make flat-timing-ff at 8a78101 on the routed ECO: hold fails on 12 endpoints; skew 123.7 ps (setup) and -167.4 ps (hold), tile flops 571.7 to 636.8 ps, top flops 580.4 to 665.4 ps; 1,062 s, 15.8 GB"
 xattn_top_pass27_eco2_repair,routed ECO repair,4.9,,14.3,,,,"make top-eco-gds at 4c6c2f0 on the twenty-seventh pass's routed database, placement estimates on new and changed nets: 350 slew buffers, 210 hold buffers, 2,389 nets touched; SS figures on the estimate, hold +10.0 ps at FF; every parasitics check passed"
+xattn_top_pass27_eco2_route,routed ECO route,,,,,96,,"make top-eco-gds at 4c6c2f0: 44,904, 11,272, 9,892, 787, 210, 110, 100, 96 markers after iterations 0 to 7; 3 h 58 min, 43.0 GB at most on 12 threads"

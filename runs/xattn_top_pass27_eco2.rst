@@ -68,11 +68,11 @@ touched 3,515 nets.
 Route and what has not run
 --------------------------
 
-The ECO's detailed route started at about 19:15 on 12 threads and left
-44,904 markers after its first pass and 11,272 after its second (at
-about 22:14, 39 GB at most), where the first ECO left 45,476 and
-11,312. At this commit the route, the final stage's
-extraction and report, the GDS, flat timing, scan shift, the floorplan
-check and the top's sign-off had not ended on this ECO, so every top
-figure of the README and ``signoff/pending`` is still that of the first
-ECO.
+The ECO's detailed route (12 threads) left 44,904, 11,272, 9,892, 787,
+210, 110, 100 and 96 markers after iterations 0 to 7, in 3 h 58 min and
+43.0 GB at most; the first ECO left 45,476, 11,312, 9,691, 922, 177, 115,
+97 and 97 in 3 h 05 min. It wrote ``6_eco.odb`` at about 23:50, and the
+flow's final stage (extraction and report) was running at this commit.
+The GDS, flat timing, scan shift, the floorplan check and the top's
+sign-off have not run on this ECO, so every top figure of the README and
+``signoff/pending`` is still that of the first ECO.

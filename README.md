@@ -52,9 +52,10 @@ which could hang the APB bus or answer an executed access with
   stops where such a net has no parasitics (`19db1b1`, `4c6c2f0`; seen to
   stop the script as it stood). The ECO runs again on the same routed
   database (`runs/xattn_top_pass27_eco2.rst`): its repair reads setup
-  +4.9 ps and hold +14.3 ps at SS on that estimate. Its route, extraction,
-  own checks and sign-off had not ended at this commit, so the figures
-  above and in `signoff/pending` remain those of the first ECO.
+  +4.9 ps and hold +14.3 ps at SS on that estimate, and its route leaves
+  96 router markers. Its extraction, GDS, own checks and sign-off had not
+  ended at this commit, so the figures above and in `signoff/pending`
+  remain those of the first ECO.
 
 The top rows of the table below come from the first ECO's sign-off run
 unless they name another. The figures are those of commit `3c1d8dd` and
