@@ -104,3 +104,4 @@ xattn_top_pass27_flat_ss,own checks,-134.1,,-8.1,,,,"make flat-timing-ss at 8a78
 xattn_top_pass27_flat_ff,own checks,163.6,,-10.4,,,,"make flat-timing-ff at 8a78101 on the routed ECO: hold fails on 12 endpoints; skew 123.7 ps (setup) and -167.4 ps (hold), tile flops 571.7 to 636.8 ps, top flops 580.4 to 665.4 ps; 1,062 s, 15.8 GB"
 xattn_top_pass27_eco2_repair,routed ECO repair,4.9,,14.3,,,,"make top-eco-gds at 4c6c2f0 on the twenty-seventh pass's routed database, placement estimates on new and changed nets: 350 slew buffers, 210 hold buffers, 2,389 nets touched; SS figures on the estimate, hold +10.0 ps at FF; every parasitics check passed"
 xattn_top_pass27_eco2_route,routed ECO route,,,,,96,,"make top-eco-gds at 4c6c2f0: 44,904, 11,272, 9,892, 787, 210, 110, 100, 96 markers after iterations 0 to 7; 3 h 58 min, 43.0 GB at most on 12 threads"
+xattn_top_pass27_eco2_final,final report,-12.1,-17.0,-15.0,,96,,"flow final stage of make top-eco-gds at 4c6c2f0 on its extraction (6_final_timing.rpt), not sign-off; first ECO -136.2 / -3608 / -9.7"

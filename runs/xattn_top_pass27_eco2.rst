@@ -71,8 +71,16 @@ Route and what has not run
 The ECO's detailed route (12 threads) left 44,904, 11,272, 9,892, 787,
 210, 110, 100 and 96 markers after iterations 0 to 7, in 3 h 58 min and
 43.0 GB at most; the first ECO left 45,476, 11,312, 9,691, 922, 177, 115,
-97 and 97 in 3 h 05 min. It wrote ``6_eco.odb`` at 23:16, and the
-flow's final stage (extraction and report) was running at this commit.
-The GDS, flat timing, scan shift, the floorplan check and the top's
+97 and 97 in 3 h 05 min. It wrote ``6_eco.odb`` at 23:16. The flow's
+final stage extracted it and reported (``6_final_timing.rpt``, 00:07),
+against -136.2 ps, -3,608 ps and -9.7 ps for the first ECO:
+
+::
+
+  worst slack max -12.1
+  tns max -17.0
+  worst slack min -15.0
+
+That is the flow's own report, not sign-off. The GDS, flat timing, scan shift, the floorplan check and the top's
 sign-off have not run on this ECO, so every top figure of the README and
 ``signoff/pending`` is still that of the first ECO.

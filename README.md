@@ -52,8 +52,10 @@ which could hang the APB bus or answer an executed access with
   stops where such a net has no parasitics (`19db1b1`, `4c6c2f0`; seen to
   stop the script as it stood). The ECO runs again on the same routed
   database (`runs/xattn_top_pass27_eco2.rst`): its repair reads setup
-  +4.9 ps and hold +14.3 ps at SS on that estimate, and its route leaves
-  96 router markers. Its extraction, GDS, own checks and sign-off had not
+  +4.9 ps and hold +14.3 ps at SS on that estimate, its route leaves 96
+  router markers, and the flow's final report on its extraction reads
+  setup -12.1 ps (TNS -17.0 ps) and hold -15.0 ps, where the first ECO's
+  read -136.2 ps and -9.7 ps. Its GDS, own checks and sign-off had not
   ended at this commit, so the figures above and in `signoff/pending`
   remain those of the first ECO.
 
