@@ -26,7 +26,7 @@ CI_TILE_CORES ?= 2
 ci: ci-signoff-top ci-tile-gplace ci-checks .WAIT ci-flow
 	@echo "ci: every check passed"
 
-ci-checks: ci-model .WAIT ci-signoff-tile .WAIT tile-lanes32 .WAIT x-check .WAIT ci-top-synth
+ci-checks: ci-model .WAIT ci-signoff-tile .WAIT tile-lanes32 .WAIT x-check .WAIT top-mutant-probe .WAIT ci-top-synth
 
 # FLOW LANES
 # ORFS runs its stage goals side by side under a parallel make, so each flow

@@ -55,6 +55,31 @@ topbench: topbench-cases-check topbench-build
 	done < $(TOPBENCH_DIR)/runs.txt; \
 	exit $$status
 
+# MUTANT PROBE
+# One-line faults that the sign-off draw does not hold, each run through the
+# whole bench key on a copy of the RTL; each must be caught by some run. The
+# broken variant runs the same list with the bench of 658b6f1, which had no
+# test for either listed fault, and must fail with both surviving.
+TOP_MUTANT_LIST    := tests/cases/top_port_mutants.tsv
+TOP_MUTANT_DIR     := $(TOPBENCH_DIR)/mutants
+TOP_MUTANT_PROBE    = python3 scripts/mutant_probe.py --design $(TOP_DESIGN) --list $(TOP_MUTANT_LIST) \
+                      --models $(TOPBENCH_MODELS) --verilator '$(TOPBENCH_VERILATOR)' \
+                      --period-ns $(TOPBENCH_PERIOD) --timeout $(TOPBENCH_TIMEOUT)
+TOP_MUTANT_OLD_BENCH := 658b6f1
+
+.PHONY: top-mutant-probe top-mutant-probe-broken
+top-mutant-probe: topbench
+	$(TOP_MUTANT_PROBE) --bench $(TOPBENCH_SV) --work $(TOP_MUTANT_DIR)
+
+top-mutant-probe-broken:
+	mkdir -p $(TOP_MUTANT_DIR)/broken
+	git show $(TOP_MUTANT_OLD_BENCH):$(TOPBENCH_SV) > $(TOP_MUTANT_DIR)/broken/xattn_top_tb.sv
+	if $(TOP_MUTANT_PROBE) --bench $(TOP_MUTANT_DIR)/broken/xattn_top_tb.sv --work $(TOP_MUTANT_DIR)/broken \
+	    > $(TOP_MUTANT_DIR)/broken/probe.log 2>&1; then \
+	    cat $(TOP_MUTANT_DIR)/broken/probe.log; echo "mutant probe: the old bench caught every fault"; exit 1; fi
+	cat $(TOP_MUTANT_DIR)/broken/probe.log
+	test "$$(grep -c '^SURVIVED' $(TOP_MUTANT_DIR)/broken/probe.log)" = 2
+
 # ACTIVITY
 # The workload run once more, for the power report, with Verilator's SAIF
 # writer. The bench itself never writes a file, so a wrapper of its own,

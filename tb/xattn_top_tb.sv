@@ -215,6 +215,25 @@ module xattn_top_tb;
   int     apb_setups;                          // setup phases driven so far
   longint apb_setup_cycle;
 
+  // APB WAIT-STATE STATE
+  // Counts of pclk edges at which each reset last changed, so that an access can be
+  // put into one case of the wait-state table under Interface, APB.
+  longint pclk_edges = 0;                      // pclk rising edges so far
+  longint core_fall_edge = 0;                  // pclk_edges when rst_core_n last fell
+  longint core_rise_edge = -1;                 // pclk_edges when rst_core_n last rose
+  longint apb_rise_edge = -1;                  // pclk_edges when presetn last rose, -1 if that was near an edge
+  longint apb_end_edge = -10;                  // pclk edge at which the last access completed (APB-side monitor)
+  int     apb_judged [3];                      // accesses judged, by case
+  int     apb_unjudged;                        // accesses near a reset, not judged
+
+  localparam int WAIT_RUNNING       = 0;       // core running, idle cycle before the setup phase
+  localparam int WAIT_BACK_TO_BACK  = 1;
+  localparam int WAIT_AFTER_PRESETN = 2;       // setup phase at the first pclk edge after presetn rises
+
+  // CORE RESET OUTPUTS
+  realtime core_fall_time = 0;                 // last fall of rst_core_n (low from time 0)
+  realtime monitor_edge_time = -1;             // the core-side monitor's previous edge
+
   realtime last_core_edge;
   realtime last_pclk_edge;
   realtime kv_free_time = -1;
@@ -278,6 +297,12 @@ module xattn_top_tb;
       if (kv_valid && kv_ready) steps::fail("kv beat taken while rst_core_n is low");
       if (qry_valid && qry_ready) steps::fail("query beat taken while rst_core_n is low");
       if (out_valid) steps::fail("out_valid high while rst_core_n is low");
+      // Interface, Reset: out_head, out_last and irq are zero from the first
+      // clk_core edge after rst_core_n falls, so from any edge after that one.
+      if (core_fall_time < monitor_edge_time && (out_head !== 4'd0 || out_last !== 1'b0 || irq !== 1'b0)) begin
+        steps::fail($sformatf("rst_core_n low since %0.3f ns: out_head %h, out_last %b, irq %b, expected zero",
+                              core_fall_time, out_head, out_last, irq));
+      end
     end else if (!core_resetting) begin
       if ($isunknown({kv_ready, qry_ready, out_valid, irq})) steps::fail("unknown value on kv_ready, qry_ready, out_valid or irq");
       if (out_valid && $isunknown({out_head, out_last})) steps::fail("unknown value on out_head or out_last");
@@ -294,6 +319,7 @@ module xattn_top_tb;
     end else begin
       irq_previous = 1'b0;
     end
+    monitor_edge_time = $realtime;
   end
 
   // qry_ready is a register, so it may only move at a clk_core edge, or when the
@@ -312,6 +338,9 @@ module xattn_top_tb;
       if ($isunknown(apb_pready)) steps::fail("unknown apb_pready in an access phase");
       if (apb_pready && $isunknown(apb_pslverr)) steps::fail("unknown apb_pslverr on a completed access");
       if (apb_pready && !apb_pwrite && !apb_pslverr && $isunknown(apb_prdata)) steps::fail("unknown apb_prdata on a read");
+      // Completion of any access, by whichever task drove it. pclk_edges still
+      // holds the count before this edge.
+      if (apb_pready === 1'b1) apb_end_edge = pclk_edges + 1;
     end
   end
 
@@ -327,6 +356,11 @@ module xattn_top_tb;
 
   // EDGE TIMES
   always @(posedge pclk) last_pclk_edge = $realtime;
+
+  // PCLK EDGE COUNT
+  // The tasks that move a reset record pclk_edges at the change (a process on
+  // the reset itself would not see writes from the class).
+  always @(posedge pclk) pclk_edges <= pclk_edges + 1;
 
   // ARBITRATION REFERENCE
   always @(posedge clk_core) begin
@@ -482,6 +516,8 @@ module xattn_top_tb;
                               output logic [31:0] rdata, output int response);
       int waited;
       bit access_seen;
+      longint setup_edge;
+      int resets_before;
       rdata = '0;
       response = RESP_ABORTED;
       if (!at_apb_drive_point() || apb_busy || !presetn) begin
@@ -497,6 +533,8 @@ module xattn_top_tb;
       apb_pwdata = wdata;
       apb_setups++;
       apb_setup_cycle = core_cycle;
+      setup_edge = pclk_edges;
+      resets_before = core_resets;
       @(posedge pclk or negedge presetn);
       if (presetn) begin
         #(APB_DRIVE_NS);
@@ -513,6 +551,7 @@ module xattn_top_tb;
           if (apb_pready) begin
             rdata = apb_prdata;
             response = apb_pslverr ? RESP_ERROR : RESP_OKAY;
+            check_wait_states(address, setup_edge, resets_before, waited);
             break;
           end
           waited++;
@@ -526,6 +565,47 @@ module xattn_top_tb;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
       apb_busy = 1'b0;
+    endtask
+
+    // WAIT STATES
+    // Interface, APB gives the wait states of an access, counted from the first
+    // cycle of its access phase, in four cases. An access is judged when its case
+    // is certain: rst_core_n has stayed high from 5 pclk edges before the setup
+    // phase to the end of the access (the pclk half sees a core reset's release
+    // 2 or 3 pclk edges after R, and R follows the release by 2 clk_core edges),
+    // and presetn has not fallen during it. setup_edge is the pclk edge after
+    // which the setup phase was driven. The fourth case, the core in reset as
+    // the pclk half sees it, is not judged: no run holds rst_core_n low for 5
+    // pclk edges before an access.
+    static task check_wait_states(input logic [11:0] address, input longint setup_edge, input int resets_before,
+                                  input int waited);
+      int    kind;
+      int    expected;
+      string name;
+      bit    core_high;
+      core_high = rst_core_n && core_resets == resets_before && core_rise_edge > core_fall_edge
+                  && core_rise_edge + 5 <= setup_edge;
+      kind = -1;
+      if (core_high) begin
+        if (apb_rise_edge >= 0 && setup_edge == apb_rise_edge + 1) kind = WAIT_AFTER_PRESETN;
+        else if (setup_edge == apb_end_edge) kind = WAIT_BACK_TO_BACK;
+        else kind = WAIT_RUNNING;
+      end
+      case (kind)
+        WAIT_RUNNING:       begin expected = 3; name = "core running"; end
+        WAIT_BACK_TO_BACK:  begin expected = 4; name = "back to back"; end
+        WAIT_AFTER_PRESETN: begin expected = 4; name = "setup at the first pclk edge after presetn rises"; end
+        default:            begin expected = -1; name = ""; end
+      endcase
+      if (kind < 0) begin
+        apb_unjudged++;
+        return;
+      end
+      apb_judged[kind]++;
+      if (waited != expected) begin
+        fail($sformatf("APB access to %03h (%0s; setup after pclk edge %0d, rst_core_n rose at %0d, presetn rose at %0d, last access ended at %0d): %0d wait states, expected %0d",
+                       address, name, setup_edge, core_rise_edge, apb_rise_edge, apb_end_edge, waited, expected));
+      end
     endtask
 
     static task apb_write(input logic [11:0] address, input logic [31:0] wdata, input int expected);
@@ -792,8 +872,22 @@ module xattn_top_tb;
     endtask
 
     // RESETS
+    // pclk_edges is the count of edges before the change, unless the change falls
+    // on an edge; a presetn release within 10 ps of an edge is left unclassified.
+    static task record_reset_change(input bit core_fall, input bit core_rise, input bit apb_rise);
+      realtime since;
+      since = $realtime - last_pclk_edge;
+      if (core_fall) begin
+        core_fall_edge = pclk_edges;
+        core_fall_time = $realtime;
+      end
+      if (core_rise) core_rise_edge = pclk_edges;
+      if (apb_rise) apb_rise_edge = (since > 0.01 && since < PCLK_PERIOD_NS - 0.01) ? pclk_edges : -1;
+    endtask
+
     static task assert_resets(input bit core, input bit apb);
       if (core) begin
+        record_reset_change(1'b1, 1'b0, 1'b0);
         rst_core_n = 1'b0;
         core_resets++;
         core_resetting = 1'b1;
@@ -806,6 +900,7 @@ module xattn_top_tb;
     endtask
 
     static task release_resets(input bit core, input bit apb);
+      record_reset_change(1'b0, core, apb);
       if (core) rst_core_n = 1'b1;
       if (apb) presetn = 1'b1;
     endtask
@@ -2243,8 +2338,10 @@ module xattn_top_tb;
       end
     join_none
     #(RESET_MIN_NS + 3.3);
+    steps::record_reset_change(1'b0, 1'b0, 1'b1);
     presetn = 1'b1;
     #(0.7 * core_period_ns);
+    steps::record_reset_change(1'b0, 1'b1, 1'b0);
     rst_core_n = 1'b1;
     steps::settle_core_reset();
     steps::wait_cycles(10);
@@ -2326,6 +2423,9 @@ module xattn_top_tb;
     end
     if (total_results == 0) steps::fail("no result was checked");
     steps::note($sformatf("%0d results checked", total_results));
+    steps::note($sformatf("APB wait states judged: %0d core running, %0d back to back, %0d after presetn; %0d near a core reset not judged",
+                          apb_judged[WAIT_RUNNING], apb_judged[WAIT_BACK_TO_BACK], apb_judged[WAIT_AFTER_PRESETN], apb_unjudged));
+    if (apb_judged[WAIT_RUNNING] == 0) steps::fail("no APB access with the core running was judged for its wait states");
     steps::finish_bench();
   end
 
