@@ -61,8 +61,9 @@ which could hang the APB bus or answer an executed access with
 
 The top rows of the table below come from the first ECO's sign-off run
 unless they name another. The figures are those of commit `3c1d8dd` and
-the documents' commits after it; the top's database is that of `make
-top-eco-gds` with the flow of `44a3915`.
+the documents' commits after it, and the bench figures that name `768fa84`
+come from that commit; the top's database is that of `make top-eco-gds`
+with the flow of `44a3915`.
 
 ## Targets and measured results
 
@@ -92,8 +93,8 @@ top-eco-gds` with the flow of `44a3915`.
 | SLVT share | at most 32% per level | tile 15.8%; top 10.4% (twenty-seventh pass, routed ECO) | `make check-targets` |
 | power in the sustained workload | (recorded) | top 1,185.6 mW at TT, 1,694 mA per rail, of which 16 tiles 1,056.8 mW and SRAMs 54 mW | `make power` at `56684e6`, `runs/workload_power.rst` |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | tile M1-M6, pins on M6; top routed on M2-M7 with an M7-M9 grid | sign-off `routing` |
-| bench coverage | 90% lines and branches | tile 99.2% and 99.1%; top 99.3% and 98.7% | sign-off `coverage` in CI at `5e68ee4` |
-| mutants caught | 85% of 30, 70% of 20 control | tile 29 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | sign-off `mutants` in CI at `5e68ee4`, `runs/top_mutants.rst` |
+| bench coverage | 90% lines and branches | tile 99.2% and 99.1%; top 99.3% and 98.7% | sign-off `coverage` in CI at `5e68ee4`; top the same with the bench of `768fa84` (`make ci-signoff-top`) |
+| mutants caught | 85% of 30, 70% of 20 control | tile 29 of 30 and 16 of 20; top 26 of 30 and 17 of 20; the top's two listed port faults, 2 of 2 | sign-off `mutants` in CI at `5e68ee4`, top the same with the bench of `768fa84` (`make ci-signoff-top`), `runs/top_mutants.rst`; `make top-mutant-probe`, `runs/top_port_mutants.rst` |
 | top scan shift | every chain shifts | twenty-seventh pass (routed ECO) PASS, 17 chains, 6,339 cycles | `make top-scan-shift` |
 
 ## What is closed and what is open
@@ -108,6 +109,15 @@ Closed at this commit:
   bounds, and the top bench's `reset_both` run sweeps overlapping resets
   across the first accesses after them (360 points, with both resets 40 ns
   long or the core reset longer); each failed on the RTL before its mend.
+  The top bench also checks the wait states of each APB access against the
+  table under Interface, APB, and that `out_head`, `out_last` and `irq` are
+  zero while `rst_core_n` is low (Interface, Reset).
+* `make top-mutant-probe` (in CI) runs the whole top bench on copies of the
+  RTL with two one-line faults that the sign-off draw does not hold, an
+  inverted acknowledge test in the APB slave and a wrong reset value of
+  `out_head`, and every run fails on each (`runs/top_port_mutants.rst`).
+  `make top-mutant-probe-broken` runs the same list with the bench of
+  `658b6f1` and fails with both faults surviving.
 * The tile routed to GDS from the present RTL, its views written one corner
   a session, and its whole sign-off run ends SIGNOFF PASS, 27 checks
   (`runs/tile_score_bounds.rst`).
@@ -165,6 +175,10 @@ Open:
   an estimate that no run has measured (`doc/integration.rst`, Supplies).
 * The top's aspect ratio is 2.99:1 against 3.5:1 (Specification, Top
   outline), listed in `signoff/pending` under `top-check-floorplan:aspect`.
+* The top bench does not judge the wait states of an access while the pclk
+  half sees the core in reset (the fourth case of the table under Interface,
+  APB), because no run holds `rst_core_n` low for 5 `pclk` edges before an
+  access (`runs/top_port_mutants.rst`).
 * Control mutants 92, 94 and 105 survive and are argued equivalent, not
   proved (`runs/top_mutants.rst`). The bench's out-of-phase figure is one
   sample, and the worst start phase found comes within 379 cycles of the
@@ -177,7 +191,8 @@ Open:
 The test command is `.ci/run`, which installs what it uses and runs `make ci`
 with three jobs: the model tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the tile bench at 32
-lanes, the four-state reset check, the tile flow through global placement
+lanes, the four-state reset check, the top's mutant probe
+(`make top-mutant-probe`), the tile flow through global placement
 with its constraint, macro, supply, floorplan and scan checks, and
 `signoff run --early` on the placed tile and the synthesized top. CI does
 not place the top, so the top's floorplan check runs in `make signoff`.
@@ -189,6 +204,7 @@ CI passed on clean clones of `5e68ee4` in 21 minutes, `3c1d8dd` in 22 and `4c6c2
 |---|---|
 | `make ci` | every CI check |
 | `make model-test`, `make tile-bench`, `make tile-lanes32`, `make topbench` | model tests and benches |
+| `make top-mutant-probe`, `make top-mutant-probe-broken` | the top bench on each listed one-line fault, and the same with the bench of `658b6f1`, which must fail |
 | `make model` | Murphi models (rumur, outside CI) |
 | `make tile-place`, `make tile-abstract` | tile flow through placement, placed tile LEF and Liberty |
 | `make tile-gds`, `make tile-views` | tile clock tree, routing, GDS, routed LEF and Liberty per corner |
