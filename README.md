@@ -196,9 +196,10 @@ lanes, the four-state reset check, the top's mutant probe
 with its constraint, macro, supply, floorplan and scan checks, and
 `signoff run --early` on the placed tile and the synthesized top. CI does
 not place the top, so the top's floorplan check runs in `make signoff`.
-CI passed on clean clones of `5e68ee4` in 21 minutes, `3c1d8dd` in 22 and `4c6c2f0` in
-26 minutes, beside the routed ECO's global route; the commits after
-`4c6c2f0` change only documents and run records.
+CI passed on clean clones of `5e68ee4` in 21 minutes, `3c1d8dd` in 22,
+`4c6c2f0` in 26 minutes (beside the routed ECO's global route) and
+`5c318ba`, with the mutant probe, in 18 minutes on an otherwise idle
+machine.
 
 | target | what it does |
 |---|---|
