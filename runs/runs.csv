@@ -105,3 +105,6 @@ xattn_top_pass27_flat_ff,own checks,163.6,,-10.4,,,,"make flat-timing-ff at 8a78
 xattn_top_pass27_eco2_repair,routed ECO repair,4.9,,14.3,,,,"make top-eco-gds at 4c6c2f0 on the twenty-seventh pass's routed database, placement estimates on new and changed nets: 350 slew buffers, 210 hold buffers, 2,389 nets touched; SS figures on the estimate, hold +10.0 ps at FF; every parasitics check passed"
 xattn_top_pass27_eco2_route,routed ECO route,,,,,96,,"make top-eco-gds at 4c6c2f0: 44,904, 11,272, 9,892, 787, 210, 110, 100, 96 markers after iterations 0 to 7; 3 h 58 min, 43.0 GB at most on 12 threads"
 xattn_top_pass27_eco2_final,final report,-12.1,-17.0,-15.0,,96,,"flow final stage of make top-eco-gds at 4c6c2f0 on its extraction (6_final_timing.rpt), not sign-off; first ECO -136.2 / -3608 / -9.7"
+xattn_tile_rebuild,sign-off,20.3,0.0,10.1,,0,8193.5,"make signoff-build at 07ff22c from an empty build/: tile figures equal the twenty-seventh pass's; make signoff-tile SIGNOFF PASS, 28 checks (signoff 1.6d); hold at FF"
+xattn_top_rebuild_groute,global route,5.0,,-42.3,0,,,"make signoff-build at 07ff22c: synthesis 53,822 cells, placement -6.3 ps, clock tree +0.1 / +9.8 ps and global route equal the twenty-seventh pass's; 2 h 38 min from synthesis"
+tile_reroute_trial,detailed route,,,,,0,,"detailed_route in a new session on the routed tile with 671 nets' wires destroyed: 0 markers in 25 min on 8 threads, but 64,163 untouched nets rerouted too"

@@ -31,8 +31,8 @@ which could hang the APB bus or answer an executed access with
 `apb_pslverr` (`71ff9ae`). Both levels are laid out again from that RTL
 (the twenty-seventh pass, `runs/xattn_top_pass27.rst`):
 
-* `xattn_tile` (`runs/tile_score_bounds.rst`): routed to GDS with its views,
-  whole sign-off SIGNOFF PASS (27 checks), setup +20.3 ps at SS and hold
+* `xattn_tile` (`runs/tile_score_bounds.rst`, `runs/xattn_top_pass27_rebuild.rst`): routed to GDS with its views,
+  whole sign-off SIGNOFF PASS (28 checks), setup +20.3 ps at SS and hold
   +10.1 ps at FF, die 148.66 x 100.17 um.
 * `xattn_top`: built by `make top-gds` and `make top-eco-gds` with the
   flow of `44a3915`. The global route stage ends with 0 overflow, the
@@ -55,14 +55,21 @@ which could hang the APB bus or answer an executed access with
   +4.9 ps and hold +14.3 ps at SS on that estimate, its route leaves 96
   router markers, and the flow's final report on its extraction reads
   setup -12.1 ps (TNS -17.0 ps) and hold -15.0 ps, where the first ECO's
-  read -136.2 ps and -9.7 ps. Its GDS, own checks and sign-off had not
-  ended at this commit, so the figures above and in `signoff/pending`
-  remain those of the first ECO.
+  read -136.2 ps and -9.7 ps. That database was lost with the build
+  cache before its GDS, own checks and sign-off had run, so the figures
+  above and in `signoff/pending` remain those of the first ECO.
+* Both levels are being built again from the checkout by `make
+  signoff-build` (`runs/xattn_top_pass27_rebuild.rst`). The tile and every
+  top stage through global route repeat the twenty-seventh pass's figures
+  exactly, and the tile's whole sign-off on the rebuilt tile ends SIGNOFF
+  PASS, 28 checks. The top's detailed route, the routed ECO and the top's
+  sign-off had not ended at this commit.
 
 The top rows of the table below come from the first ECO's sign-off run
 unless they name another. The figures are those of commit `3c1d8dd` and
-the documents' commits after it, and the bench figures that name `768fa84`
-come from that commit; the top's database is that of `make top-eco-gds`
+the documents' commits after it, the bench figures that name `768fa84`
+come from that commit, and the rebuild's figures come from the tree of
+`07ff22c`; the top's database is that of `make top-eco-gds`
 with the flow of `44a3915`.
 
 ## Targets and measured results
@@ -73,7 +80,7 @@ with the flow of `44a3915`.
 | back-to-back decoder step | (recorded, DR-4) | 1,216 cycles START to START | sign-off `bench`, top (`workload`), in CI at `5e68ee4` |
 | out of phase, 16 heads 64 cycles apart | irq within 4,411 cycles of head 12's START | 2,241 cycles in the bench; 4,032 in seven of eight pclk phases of a scratch sweep | top bench `phase`, `runs/top_mutants.rst` |
 | late head (shortest APB lag, 45 cycles) | 1,060 for the late head, 1,060 + lag for its group | 1,049 and 1,102 | top bench `late`, `runs/top_late_head.rst` |
-| tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/tile_score_bounds.rst`, at `44a3915` (RTL of `1b061c1`) |
+| tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | rebuild at `07ff22c`, `runs/xattn_top_pass27_rebuild.rst` (27 checks at `44a3915`, `runs/tile_score_bounds.rst`) |
 | tile routed timing, extracted | slack not negative at SS and FF | setup +20.3 ps at SS, hold +10.1 ps at FF | sign-off `slack`, tile, same run |
 | tile placed timing at SS | WNS no worse than -55 ps | +9.8 ps | `3_place_timing.rpt` of the same build |
 | tile clock insertion | about 150 ps | 219.4 ps at SS, 136.2 ps at FF; skew 43.3 ps | sign-off `clocks`, tile, same run |
@@ -119,8 +126,8 @@ Closed at this commit:
   `make top-mutant-probe-broken` runs the same list with the bench of
   `658b6f1` and fails with both faults surviving.
 * The tile routed to GDS from the present RTL, its views written one corner
-  a session, and its whole sign-off run ends SIGNOFF PASS, 27 checks
-  (`runs/tile_score_bounds.rst`).
+  a session, and its whole sign-off run ends SIGNOFF PASS, 28 checks
+  (`runs/xattn_top_pass27_rebuild.rst`).
 * Own checks, each seen to fail on a bad input: scan shift at both levels
   (`make tile-scan-shift`, `make top-scan-shift`), four-state reset
   (`make x-check`, passes in CI at `5e68ee4`), flat timing of both levels
