@@ -108,3 +108,4 @@ xattn_top_pass27_eco2_final,final report,-12.1,-17.0,-15.0,,96,,"flow final stag
 xattn_tile_rebuild,sign-off,20.3,0.0,10.1,,0,8193.5,"make signoff-build at 07ff22c from an empty build/: tile figures equal the twenty-seventh pass's; make signoff-tile SIGNOFF PASS, 28 checks (signoff 1.6d); hold at FF"
 xattn_top_rebuild_groute,global route,5.0,,-42.3,0,,,"make signoff-build at 07ff22c: synthesis 53,822 cells, placement -6.3 ps, clock tree +0.1 / +9.8 ps and global route equal the twenty-seventh pass's; 2 h 38 min from synthesis"
 tile_reroute_trial,detailed route,,,,,0,,"detailed_route in a new session on the routed tile with 671 nets' wires destroyed: 0 markers in 25 min on 8 threads, but 64,163 untouched nets rerouted too"
+xattn_top_rebuild_final,final report,-14.1,-25.7,-68.0,,128,,"make signoff-build at 07ff22c: detailed route 43,990 / 11,116 / 9,485 / 713 / 128 markers in 1 h 28 min on 12 threads, final stage equal to the twenty-seventh pass's"

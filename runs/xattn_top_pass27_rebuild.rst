@@ -29,13 +29,19 @@ top placement, SS        WNS -6.3 ps, TNS -17.0 ps       -6.3 ps, -17.0 ps
 top clock tree, SS       setup +0.1 ps, hold +9.8 ps     +0.1 ps, +9.8 ps
 top global route, SS     setup +5.0 ps, hold -42.3 ps,   +5.0 ps, -42.3 ps,
                          0 congestion markers            0 congestion markers
+top detailed route       43,990, 11,116, 9,485, 713      the same, in 1 h 28 min at up
+                         and 128 markers after           to 32.0 GB (12 threads)
+                         iterations 0 to 4, 2 h 54 min
+top final stage, SS/FF   setup -14.1 ps (TNS -25.7 ps),  -14.1 ps (-25.7 ps), -68.0 ps
+                         hold -68.0 ps
 =======================  ==============================  ==============================
 
 The tile took 1 h 10 min to its views (8 threads after placement), and
 its whole sign-off run (``make signoff-tile SIGNOFF_JOBS=6``) reads setup
 +20.3 ps at SS, hold +10.1 ps at FF, 0 router and 0 deck markers, and IR
 drop 0.18%. The top reached the end of its global route stage 2 h 38 min
-after it started. Every figure so far equals the twenty-seventh pass's,
+after it started, and the end of its final stage 4 h 12 min after. Every
+figure so far equals the twenty-seventh pass's,
 so the flow repeats at its pinned thread counts and the routed database
 that the mended ECO reads should be the one it read before.
 
@@ -54,8 +60,9 @@ this kind costs a whole detailed route (3 to 4 hours).
 Not run yet
 -----------
 
-At this commit the top's detailed route is running. Its final stage, its
-GDS, the routed ECO with the mended script, the ECO's GDS, the top's
-sign-off, flat timing, scan shift and the floorplan check on the ECO's
-database have not run, so the README and ``signoff/pending`` still give
-the first routed ECO's figures.
+The GDS of the flow's own routed database was stopped, since sign-off
+reads the ECO's, and the routed ECO (``make top-eco-gds``) started on the
+rebuilt ``6_final.odb`` at once. At this commit it is running. Its result,
+its GDS, the top's sign-off, flat timing, scan shift and the floorplan
+check on the ECO's database have not run, so the README and
+``signoff/pending`` still give the first routed ECO's figures.

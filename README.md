@@ -60,9 +60,10 @@ which could hang the APB bus or answer an executed access with
   above and in `signoff/pending` remain those of the first ECO.
 * Both levels are being built again from the checkout by `make
   signoff-build` (`runs/xattn_top_pass27_rebuild.rst`). The tile and every
-  top stage through global route repeat the twenty-seventh pass's figures
+  top stage through the flow's final stage (128 router markers, setup
+  -14.1 ps and hold -68.0 ps) repeat the twenty-seventh pass's figures
   exactly, and the tile's whole sign-off on the rebuilt tile ends SIGNOFF
-  PASS, 28 checks. The top's detailed route, the routed ECO and the top's
+  PASS, 28 checks. The routed ECO with the mended script and the top's
   sign-off had not ended at this commit.
 
 The top rows of the table below come from the first ECO's sign-off run
