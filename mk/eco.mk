@@ -45,10 +45,15 @@ $(TOP_ECO_STAMPS)/eco.hash: $(TOP_ECO_INPUT_STAMP) FORCE
 	  flow/xattn_top/final.mk flow/xattn_top/final_rc.tcl flow/xattn_top/final_report.tcl \
 	  $(TOP_BACKEND_KEYS) $(TOP_ECO_SETTINGS) $(TOP_ECO_RUN)
 
+# The repair and route write 6_eco.odb, a stage of its own, so that a run
+# stopped in the report below starts again from that database.
+$(TOP_ECO_STAMPS)/route.done: $(TOP_ECO_STAMPS)/eco.hash
+	$(call TOP_ECO_ORFS,run,$(TOP_ECO_RUN))
+	cp $< $@
+
 # The ECO database is handed to the flow's own final stage as its filled
 # database, which extracts it and writes 6_final.*.
-$(TOP_ECO_STAMPS)/eco.done: $(TOP_ECO_STAMPS)/eco.hash
-	$(call TOP_ECO_ORFS,run,$(TOP_ECO_RUN))
+$(TOP_ECO_STAMPS)/eco.done: $(TOP_ECO_STAMPS)/route.done
 	cp $(TOP_ECO_RESULTS)/6_eco.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_eco.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_ECO_RESULTS)/6_eco.sdc $(TOP_ECO_RESULTS)/6_final.sdc
@@ -83,8 +88,11 @@ $(TILE_ECO_STAMPS)/eco.hash: $(TILE_ECO_INPUT_STAMP) FORCE
 	  flow/xattn_tile/final.mk flow/xattn_tile/final_report.tcl flow/xattn_tile/timing_report.tcl \
 	  $(TILE_BACKEND_KEYS) $(TILE_ECO_SETTINGS) $(TILE_ECO_RUN)
 
-$(TILE_ECO_STAMPS)/eco.done: $(TILE_ECO_STAMPS)/eco.hash
+$(TILE_ECO_STAMPS)/route.done: $(TILE_ECO_STAMPS)/eco.hash
 	$(call TILE_ECO_ORFS,run,$(TILE_ECO_RUN))
+	cp $< $@
+
+$(TILE_ECO_STAMPS)/eco.done: $(TILE_ECO_STAMPS)/route.done
 	cp $(TILE_ECO_RESULTS)/6_eco.odb $(TILE_ECO_RESULTS)/6_1_fill.odb
 	cp $(TILE_ECO_RESULTS)/6_eco.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TILE_ECO_RESULTS)/6_eco.sdc $(TILE_ECO_RESULTS)/6_final.sdc
