@@ -109,3 +109,4 @@ xattn_tile_rebuild,sign-off,20.3,0.0,10.1,,0,8193.5,"make signoff-build at 07ff2
 xattn_top_rebuild_groute,global route,5.0,,-42.3,0,,,"make signoff-build at 07ff22c: synthesis 53,822 cells, placement -6.3 ps, clock tree +0.1 / +9.8 ps and global route equal the twenty-seventh pass's; 2 h 38 min from synthesis"
 tile_reroute_trial,detailed route,,,,,0,,"detailed_route in a new session on the routed tile with 671 nets' wires destroyed: 0 markers in 25 min on 8 threads, but 64,163 untouched nets rerouted too"
 xattn_top_rebuild_final,final report,-14.1,-25.7,-68.0,,128,,"make signoff-build at 07ff22c: detailed route 43,990 / 11,116 / 9,485 / 713 / 128 markers in 1 h 28 min on 12 threads, final stage equal to the twenty-seventh pass's"
+xattn_top_rebuild2_final,final report,-14.1,-25.7,-68.0,0,128,,"second rebuild from an empty build/ at b5859a2 on a second machine: tile +20.3 / +10.1 ps, top placement -6.3 ps, clock tree +0.1 / +9.8 ps, global route +5.0 / -42.3 ps, detailed route 43,990 to 128 markers in 1 h 23 min, final stage equal to the first rebuild's; 3 h 43 min from synthesis"

@@ -57,12 +57,48 @@ the wires of 64,163 nets that had not been touched. The router routes
 every net again when it starts from a database, so on the top a repair of
 this kind costs a whole detailed route (3 to 4 hours).
 
+Second rebuild
+--------------
+
+The routed ECO of the first rebuild had not finished when its session
+ended, and its build cache was lost again with the machine. Both levels
+were built once more from an empty ``build/``, on a machine of the same
+kind, by ``make tile-abstract tile-gds``, ``make top-final`` and ``make
+top-eco-gds`` at ``b5859a2`` (the ECO read the makefiles of ``5d8307a``,
+which make the ECO's route a stage of its own and change nothing that the
+stages before it read). The flow's own GDS of the routed top was left
+out, since sign-off reads the ECO's.
+
+=======================  ==============================  =====================
+stage                    first rebuild                   second rebuild
+=======================  ==============================  =====================
+tile placement, SS       +9.8 ps                         +9.8 ps
+tile final report        +20.3 ps, +10.1 ps, 219.4 ps    the same
+tile to its views        1 h 10 min                      1 h 06 min
+top placement, SS        -6.3 ps, TNS -17.0 ps           the same
+top clock tree, SS       +0.1 ps, +9.8 ps                the same
+top global route, SS     +5.0 ps, -42.3 ps, 0 overflow   the same
+top detailed route       43,990 to 128 markers,          the same markers,
+                         1 h 28 min, 32.0 GB             1 h 23 min, 32.2 GB
+top final stage          -14.1 ps (-25.7 ps), -68.0 ps   the same
+top, synthesis to the    4 h 12 min                      3 h 43 min
+end of the final stage
+=======================  ==============================  =====================
+
+The tile's hand-off views were built again (``make tile-handoff``, 0
+faults in the read-back). The bump points that ``scripts/power_sources.py``
+writes from the rebuilt floorplan equal ``signoff/xattn_top.sources.toml``
+apart from the path in the first line. The flow therefore repeats on a
+second machine at its pinned thread counts.
+
 Not run yet
 -----------
 
-The GDS of the flow's own routed database was stopped, since sign-off
-reads the ECO's, and the routed ECO (``make top-eco-gds``) started on the
-rebuilt ``6_final.odb`` at once. At this commit it is running. Its result,
-its GDS, the top's sign-off, flat timing, scan shift and the floorplan
-check on the ECO's database have not run, so the README and
-``signoff/pending`` still give the first routed ECO's figures.
+The routed ECO (``make top-eco-gds``) started on the rebuilt
+``6_final.odb`` at 03:14 and was running at this commit. Its result, its
+GDS, the top's sign-off, flat timing, scan shift and the floorplan check
+on the ECO's database have not run, so the README and ``signoff/pending``
+still give the first routed ECO's figures. From an empty build the whole
+sequence needs about 14 hours on this machine (tile 1 h, top 3.7 h,
+routed ECO with its final report and GDS 4 to 5.5 h, sign-off about 5 h
+at ``-j 8``), more than one session.

@@ -58,19 +58,21 @@ which could hang the APB bus or answer an executed access with
   read -136.2 ps and -9.7 ps. That database was lost with the build
   cache before its GDS, own checks and sign-off had run, so the figures
   above and in `signoff/pending` remain those of the first ECO.
-* Both levels are being built again from the checkout by `make
-  signoff-build` (`runs/xattn_top_pass27_rebuild.rst`). The tile and every
-  top stage through the flow's final stage (128 router markers, setup
-  -14.1 ps and hold -68.0 ps) repeat the twenty-seventh pass's figures
-  exactly, and the tile's whole sign-off on the rebuilt tile ends SIGNOFF
-  PASS, 28 checks. The routed ECO with the mended script and the top's
-  sign-off had not ended at this commit.
+* Both levels are built again from the checkout, a second time on a
+  second machine, since the build cache of the first rebuild was lost
+  before its routed ECO ended (`runs/xattn_top_pass27_rebuild.rst`). The
+  tile and every top stage through the flow's final stage (128 router
+  markers, setup -14.1 ps and hold -68.0 ps) repeat the twenty-seventh
+  pass's figures exactly, and the tile's whole sign-off on the first
+  rebuild ends SIGNOFF PASS, 28 checks. The routed ECO with the mended
+  script was running at this commit, and the top's sign-off has not run
+  on it.
 
 The top rows of the table below come from the first ECO's sign-off run
 unless they name another. The figures are those of commit `3c1d8dd` and
 the documents' commits after it, the bench figures that name `768fa84`
-come from that commit, and the rebuild's figures come from the tree of
-`07ff22c`; the top's database is that of `make top-eco-gds`
+come from that commit, and the rebuilds' figures come from the trees of
+`07ff22c` and `b5859a2`; the top's database is that of `make top-eco-gds`
 with the flow of `44a3915`.
 
 ## Targets and measured results
@@ -172,10 +174,12 @@ Open:
   setup -134.1 ps, hold -8.1 ps, and `clk_core` skew over both levels
   129.4 ps for setup against 100 ps (listed under `flat-timing`).
   At FF hold misses by 10.4 ps on 12 endpoints and the skew is 123.7 ps.
-* A build of the top from the checkout takes about 3 hours to the end of
-  its global route stage here, then 3 hours of detailed route and final
-  stage (twenty-seventh pass), about 3.5 hours of routed ECO and about
-  3 hours of sign-off, more than one session on this machine.
+* A build of both levels from an empty build folder takes about 14 hours
+  here (second rebuild): the tile 1 hour, the top 3.7 hours to the end of
+  its final stage, the routed ECO with its report and GDS 4 to 5.5 hours
+  and the top's sign-off about 5 hours at `-j 8`. That is more than one
+  session, so the top can be signed off only where the build folder is
+  kept from one session to the next.
 * The other clock-domain crossings of the APB handshake are argued free of
   the stale-reset pattern (commit `71ff9ae`), not proved.
 * At the workload load the two levels would drop about 3.4% (the top's
@@ -219,7 +223,7 @@ machine.
 | `make tile-gds`, `make tile-views` | tile clock tree, routing, GDS, routed LEF and Liberty per corner |
 | `make top-place`, `make top-cts`, `make top-groute`, `make top-route`, `make top-gds` | top flow by stage, to GDS |
 | `make top-check-floorplan` | the top's floorplan and scan targets on its legalized placement |
-| `make signoff` | both levels from the checkout to GDS, the routed ECO, the hand-off views, both whole sign-off runs and every own check (about 13 hours here) |
+| `make signoff` | both levels from the checkout to GDS, the routed ECO, the hand-off views, both whole sign-off runs and every own check (about 14 hours here) |
 | `make top-eco`, `make top-eco-gds` | routed ECO of the top, and its GDS |
 | `make handoff`, `make tile-handoff`, `make top-handoff` | hand-off views of each level in `build/handoff/` |
 | `make power`, `make topbench-activity` | workload power of both levels at each corner, and the activity it reads |
