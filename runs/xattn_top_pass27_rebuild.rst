@@ -95,7 +95,19 @@ Not run yet
 -----------
 
 The routed ECO (``make top-eco-gds``) started on the rebuilt
-``6_final.odb`` at 03:14 and was running at this commit. Its result, its
+``6_final.odb`` at 03:14. Its repair repeats that of the run record "Top,
+twenty-seventh pass: second routed ECO" line for line (210 hold buffers,
+no delay cell, 2,389 nets touched):
+
+::
+
+  stage    corner  setup_ps   hold_ps hold_ends slew_pins  cap_pins
+  before   slow       -14.1     -37.1       362       306         0
+  setup    slow         4.9     -34.3       152        19         0
+  repair   slow         4.9      14.3         0        19         0
+  repair   fast       195.6      10.0         0        15         0
+
+Its detailed route started at 03:38 and was running at this commit. Its result, its
 GDS, the top's sign-off, flat timing, scan shift and the floorplan check
 on the ECO's database have not run, so the README and ``signoff/pending``
 still give the first routed ECO's figures. From an empty build the whole

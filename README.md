@@ -65,8 +65,9 @@ which could hang the APB bus or answer an executed access with
   markers, setup -14.1 ps and hold -68.0 ps) repeat the twenty-seventh
   pass's figures exactly, and the tile's whole sign-off on the first
   rebuild ends SIGNOFF PASS, 28 checks. The routed ECO with the mended
-  script was running at this commit, and the top's sign-off has not run
-  on it.
+  script repeats its earlier repair exactly (setup +4.9 ps and hold
+  +14.3 ps at SS on its estimate), and its route was running at this
+  commit. The top's sign-off has not run on it.
 
 The top rows of the table below come from the first ECO's sign-off run
 unless they name another. The figures are those of commit `3c1d8dd` and
